@@ -104,7 +104,7 @@ First review
    * - R14
      - The sign-off cell ceiling of 62,000 is double the 31,000-cell estimate, so the size check passes a netlist far above the estimate.
      - minor
-     - No change to the ceiling. It only catches a runaway netlist, and it is double the estimate because synthesis options by themselves can shift the count by half. The size is judged from the per-unit counts, which also decided GROUPS = 10.
+     - The ceiling only catches a runaway netlist, and it is double the planned size because synthesis options by themselves can shift the count by half. The size is judged from the per-unit counts, which also decided GROUPS = 10. The first synthesis gave 21,223 cells at GROUPS = 10, so at RTL freeze the planned size became about 20,000 cells and the locked ceiling 40,000.
      - first-synthesis cell count per unit in the run record First synthesis and the choice of GROUPS
      - run, 21,223 cells at GROUPS = 10
 

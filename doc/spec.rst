@@ -801,6 +801,9 @@ in the run record First synthesis and the choice of GROUPS. The peak engine and
 BIST come out at a quarter of their estimates, because the engine decides at most
 one return per fused word and BIST shares one March sequencer over all macros.
 
-The sign-off cell ceiling of 62,000 is unchanged at double the estimate. It only
+The planned size is therefore about 20,000 cells at GROUPS = 10, the top of the
+range, and the sign-off cell ceiling of 40,000 is double that. The ceiling only
 catches a runaway netlist, because synthesis options by themselves can shift the
-count by half, and the size itself is judged from the per-unit counts.
+count by half, and the size itself is judged from the per-unit counts. The
+ceiling and the outline (die area at most 7,774,496 um2) became locked limits at
+RTL freeze.

@@ -1,7 +1,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
-# ceiling at twice the 31,000-cell estimate
-cells = 62000
+# ceiling at twice the planned size of about 20,000 cells at GROUPS = 10
+cells = 40000
 
 # 2% (24 mV) at 1.25 times the workload power is 1.6% at the workload power
 [limits]
@@ -147,3 +147,8 @@ min = 115.0
 [[goal]]
 figure = "bench_max_fuse_cycles"
 max = 522
+
+# outline at 54% core utilization, fixed at RTL freeze: die 2692 x 2888 um
+[[goal]]
+figure = "die_area_um2"
+max = 7774496

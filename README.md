@@ -40,7 +40,7 @@ unless the row names another run.
 | DRC with pads, seal ring and fill | clean | 4 markers (TM2.bR) in run 05; none after the pad strap fix | sign-off drc; drc-only run on the rebuilt GDS |
 | fill density | within every window | passes | sign-off drc |
 | placed setup, func, slow corner | WNS no worse than -0.43 ns | +0.655 ns (ideal clocks) | [run 02](runs/02-placement.rst) |
-| cells after synthesis | at most 62,000 | 20,037 | sign-off size |
+| cells after synthesis | at most 40,000 (twice the planned 20,000) | 20,037 | sign-off size |
 | core utilization | 54% at the floorplan | 53.9% (56.7% routed) | floorplan |
 | coverage, lines and branches | at least 90% | 99.4%, 99.1% | sign-off coverage |
 | mutants caught, all and control | 85%, 70% | 86.7%, 95% | sign-off mutants |
