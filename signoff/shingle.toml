@@ -1,10 +1,15 @@
 include = "signoff/shingle.limits.toml"
 design = "design.json"
 
+# Build folders, which a run of a trial layout can point elsewhere with -D
+[vars]
+synth_dir = "build/synth"
+pnr_dir = "build/pnr"
+
 [files]
-synth = "build/synth/shingle.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/shingle.gds"
+synth = "$synth_dir/shingle.v"
+def = "$pnr_dir/final.def"
+gds = "$pnr_dir/shingle.gds"
 
 # Above 10,000 cells a release leaves the kit's extra rules out too
 [decks]
