@@ -9,7 +9,7 @@ POWER_DEF ?= $(firstword $(wildcard $(LAYOUT_DEF)) build/pnr/7_detail_place.def)
 POWER_SPEF ?= $(wildcard $(basename $(POWER_DEF)).spef)
 POWER_SDC ?= constraints/func.sdc
 
-SIGNOFF_SCRIPTS += bist-netlist reset-x power-idle gate-share spare-distance fill-coverage
+SIGNOFF_SCRIPTS += bist-netlist reset-x power-idle gate-share spare-distance fill-coverage clock-gates
 
 # All of them, each to its log, with a summary
 signoff-scripts:
@@ -73,4 +73,27 @@ spare-distance:
 fill-coverage:
 	$(call layout_check,fill-coverage,fill_coverage)
 
-.PHONY: signoff-scripts power-idle gate-share spare-distance fill-coverage
+# Clock gates of the final layout: registers behind each, and the enable
+# slack in every mode at the slow corner on the sign-off command's parasitics
+CLOCK_GATE_DIR   := $(OWN_CHECKS_DIR)/clock_gates
+CLOCK_GATE_SPEF  ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+CLOCK_GATE_MODES := func shift capture bist
+CLOCK_GATE_LIBS  := \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+
+clock-gates:
+	@test -f "$(LAYOUT_DEF)" || { echo "clock-gates FAIL: no layout $(LAYOUT_DEF)"; exit 1; }
+	@test -f "$(CLOCK_GATE_SPEF)" || { echo "clock-gates FAIL: no sign-off parasitics $(CLOCK_GATE_SPEF)"; exit 1; }
+	@rm -rf $(CLOCK_GATE_DIR) && mkdir -p $(CLOCK_GATE_DIR)
+	@for mode in $(CLOCK_GATE_MODES); do \
+	  DEF_FILE=$(LAYOUT_DEF) SPEF_FILE=$(CLOCK_GATE_SPEF) SDC_FILE=constraints/$$mode.sdc \
+	  CORNER_LIBS="$(CLOCK_GATE_LIBS)" TSV_FILE=$(CLOCK_GATE_DIR)/$$mode.tsv \
+	  $(OPENROAD) -no_splash -exit scripts/clock_gates.tcl > $(CLOCK_GATE_DIR)/$$mode.log 2>&1 & \
+	done; wait
+	@tclsh scripts/clock_gate_report.tcl $(CLOCK_GATE_DIR)/report.txt \
+	  $(foreach mode,$(CLOCK_GATE_MODES),$(mode) $(CLOCK_GATE_DIR)/$(mode).tsv)
+
+.PHONY: signoff-scripts power-idle gate-share spare-distance fill-coverage clock-gates
