@@ -12,8 +12,16 @@ SYNTH_LIBS := \
   $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
   $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 
+# Synthesis reruns when the hash of its inputs changes, not their dates
+SYNTH_INPUTS := tools/synth.tcl design.json $(SYNTH_RTL) $(SYNTH_SDC)
+
+$(SYNTH_DIR)/synth.hash: $(SYNTH_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@md5sum $(SYNTH_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # Netlist, stages and hints for the equivalence check, timing reports
-$(SYNTH_DIR)/shingle.v: tools/synth.tcl design.json $(SYNTH_RTL) $(SYNTH_SDC)
+$(SYNTH_DIR)/shingle.v: $(SYNTH_DIR)/synth.hash
 	mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/hints
 	gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_THREADS) $(SYNTH_RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
