@@ -17,6 +17,7 @@ include flow/gds.mk
 # The equivalence jobs name the other steps' results, so their include comes last
 include $(sort $(filter-out tools/eq.mk,$(wildcard tools/*.mk))) tools/eq.mk
 include flow/own_checks.mk
+include flow/handoff_checks.mk
 
 SIGNOFF_CORES ?= 4
 CI_DIR        := build/ci
@@ -55,8 +56,11 @@ signoff: export SYNTH_THREADS = 8
 signoff:
 	scripts/run_checks.sh route gds handoff signoff-run signoff-scripts check-scan-final scan-shift-final
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
+SIGNOFF_FLAGS ?=
+
 signoff-run:
-	signoff run signoff/shingle.toml -j 8 --out $(SIGNOFF_OUT)
+	signoff run signoff/shingle.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 check-scan-final: $(PNR_DIR)/final.def
 	$(MAKE) --no-print-directory check_scan CHECK_DEF=$<
