@@ -1,0 +1,614 @@
+=============================
+Shingle-LHF integration notes
+=============================
+
+Shingle-LHF is a packaged chip that sits beside the SPAD and TDC sensor die
+of a lidar module. It takes the sensor's events on a source-synchronous bus
+on its west side, drives shot_start and the laser trigger on its east side,
+and sends each pixel's fused histogram as a frame on a 16-bit bus with its
+own forwarded clock, also on the east side. A host sets it up over SPI on
+the north side. The chip is one flat level on IHP SG13G2, 2692 x 2888 um, in
+a ring of 75 pads. These notes are for the engineers who place it in its
+package and on the module's board. What the ports and registers do is
+specified in the Shingle-LHF interface specification, and the design itself
+in the Shingle-LHF specification.
+
+Figures marked run 05 come from the first full sign-off pass (commit
+edbdacd) and will be replaced by those of the final run.
+
+Pads
+====
+
+Every signal input uses sg13g2_IOPadIn and every output sg13g2_IOPadOut16mA.
+The core supply pads are sg13g2_IOPadVdd and sg13g2_IOPadVss (1.2 V), and
+the I/O supply pads sg13g2_IOPadIOVdd and sg13g2_IOPadIOVss (3.3 V). Each
+signal pin of the hand-off LEF is a 70 um square on Metal5 over its bond
+pad, and each supply pin is on TopMetal2. The tables list each side from
+its low end, south to north on the west and east sides and west to east on
+the north and south sides.
+
+.. list-table:: West side, 28 pads
+   :header-rows: 1
+
+   * - position
+     - pad
+     - cell
+     - function
+   * - 1 to 12
+     - ev_data[0] to ev_data[11]
+     - sg13g2_IOPadIn
+     - event bus data, codes 0 and 1 (bits 7:0 are the scan inputs in test mode)
+   * - 13
+     - VSS
+     - sg13g2_IOPadVss
+     - core ground
+   * - 14
+     - ev_clk
+     - sg13g2_IOPadIn
+     - event bus clock from the sensor die
+   * - 15
+     - ev_valid
+     - sg13g2_IOPadIn
+     - qualifies the event transfer
+   * - 16
+     - VDD
+     - sg13g2_IOPadVdd
+     - core supply
+   * - 17 to 28
+     - ev_data[12] to ev_data[23]
+     - sg13g2_IOPadIn
+     - event bus data, code 1 and the shot tag
+
+.. list-table:: East side, 27 pads
+   :header-rows: 1
+
+   * - position
+     - pad
+     - cell
+     - function
+   * - 1, 2
+     - IOVSS, IOVDD
+     - sg13g2_IOPadIOVss, sg13g2_IOPadIOVdd
+     - I/O supply
+   * - 3
+     - shot_start
+     - sg13g2_IOPadOut16mA
+     - shot start to the sensor die
+   * - 4
+     - laser_trig
+     - sg13g2_IOPadOut16mA
+     - laser trigger, delayed by the group's dither
+   * - 5
+     - VSS
+     - sg13g2_IOPadVss
+     - core ground
+   * - 6 to 13
+     - out_data[0] to out_data[7]
+     - sg13g2_IOPadOut16mA
+     - frame words (the scan outputs in test mode)
+   * - 14
+     - out_valid
+     - sg13g2_IOPadOut16mA
+     - marks each word of a frame
+   * - 15
+     - out_clk
+     - sg13g2_IOPadOut16mA
+     - forwarded output clock, clk divided by 2
+   * - 16
+     - out_frame
+     - sg13g2_IOPadOut16mA
+     - marks the words of a frame
+   * - 17 to 24
+     - out_data[8] to out_data[15]
+     - sg13g2_IOPadOut16mA
+     - frame words
+   * - 25
+     - VDD
+     - sg13g2_IOPadVdd
+     - core supply
+   * - 26, 27
+     - IOVDD, IOVSS
+     - sg13g2_IOPadIOVdd, sg13g2_IOPadIOVss
+     - I/O supply
+
+.. list-table:: North side, 12 pads
+   :header-rows: 1
+
+   * - position
+     - pad
+     - cell
+     - function
+   * - 1, 2
+     - IOVDD, VSS
+     - sg13g2_IOPadIOVdd, sg13g2_IOPadVss
+     - I/O supply, core ground
+   * - 3 to 5
+     - spi_sclk, spi_cs_n, spi_mosi
+     - sg13g2_IOPadIn
+     - SPI clock, chip select (active low) and data in
+   * - 6
+     - spi_miso
+     - sg13g2_IOPadOut16mA
+     - SPI data out
+   * - 7
+     - clk
+     - sg13g2_IOPadIn
+     - core clock
+   * - 8
+     - rst_n
+     - sg13g2_IOPadIn
+     - chip reset, active low
+   * - 9, 10
+     - test_mode, scan_en
+     - sg13g2_IOPadIn
+     - test clock and reset selection, scan enable; tied low on the board
+   * - 11, 12
+     - VDD, IOVSS
+     - sg13g2_IOPadVdd, sg13g2_IOPadIOVss
+     - core supply, I/O ground
+
+.. list-table:: South side, 8 pads
+   :header-rows: 1
+
+   * - position
+     - pad
+     - cell
+     - function
+   * - 1, 2
+     - VDD, VSS
+     - sg13g2_IOPadVdd, sg13g2_IOPadVss
+     - core supply and ground
+   * - 3
+     - IOVDD
+     - sg13g2_IOPadIOVdd
+     - I/O supply
+   * - 4, 5
+     - VDD, VSS
+     - sg13g2_IOPadVdd, sg13g2_IOPadVss
+     - core supply and ground
+   * - 6
+     - IOVSS
+     - sg13g2_IOPadIOVss
+     - I/O ground
+   * - 7, 8
+     - VDD, VSS
+     - sg13g2_IOPadVdd, sg13g2_IOPadVss
+     - core supply and ground
+
+Clocks
+======
+
+The chip has three clock inputs, and they are asynchronous to each other.
+The output clock is made from the core clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pad
+     - frequency
+     - source and relation
+   * - core_clk
+     - clk
+     - 115 MHz (8.695 ns), 25 MHz in the test modes
+     - from the board
+   * - ev_clk
+     - ev_clk
+     - 57.5 MHz (17.391 ns)
+     - forwarded by the sensor die with the event bus, asynchronous to clk
+   * - spi_clk
+     - spi_sclk
+     - 25 MHz at most
+     - SPI host, runs only during frames
+   * - out_clk
+     - out_clk (output)
+     - 57.5 MHz (17.39 ns)
+     - clk divided by 2 inside the chip and forwarded with the east outputs
+
+The core takes one event per clk cycle while the sensor sends two per ev_clk
+cycle, so ev_clk should be nominally half of clk. The event FIFO absorbs
+the difference for one accumulation window. With the default window of
+8,192 transfers, ev_clk may run up to about 0.12% fast against clk before a
+transfer is lost, as derived under FIFO depth in the Shingle-LHF
+specification. A lost transfer is counted in FIFO_OVF and flagged in the
+pixel's status.
+
+In the test modes every clock inside the chip is taken from clk, and out_clk
+carries clk undivided.
+
+Interface timing
+================
+
+Every budget is taken at the pads against the rising edge of the named
+clock at its own pad. Inputs are modelled as driven by sg13g2_buf_4 and
+every output, out_clk included, drives 10 pF. The board must keep the skew
+between out_clk and the east outputs, and between spi_sclk and the SPI
+lines, within what the receiver leaves of these budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - budget at the pads
+   * - event bus, west
+     - ev_valid, ev_data[23:0]
+     - ev_clk
+     - change 2.0 to 7.8 ns after the edge
+   * - output bus and shot pins, east
+     - out_valid, out_frame, out_data[15:0], shot_start, laser_trig
+     - out_clk
+     - valid 7.0 ns before the next edge, and held until the edge (0 ns)
+   * - SPI inputs, north
+     - spi_cs_n, spi_mosi
+     - spi_sclk
+     - change 0 to 18 ns after the edge
+   * - SPI output, north
+     - spi_miso
+     - spi_sclk
+     - valid 20 ns before the next edge, and held until the edge (0 ns)
+   * - reset, north
+     - rst_n
+     - none
+     - asynchronous, active low
+   * - test pins, north
+     - test_mode, scan_en
+     - none
+     - static outside the test modes
+   * - every port in scan shift and capture
+     - all
+     - clk at 25 MHz
+     - inputs change up to 18 ns after the edge, outputs valid 20 ns before the next one
+
+Run 05 met every budget at every corner with 5% on-chip variation. The
+smallest margins of its sign-off timing in func mode were these, setup at
+the slow corner and hold at the fast one.
+
+.. list-table:: Port margins, run 05
+   :header-rows: 1
+
+   * - interface
+     - setup slack (ns)
+     - hold slack (ns)
+   * - event bus inputs
+     - 4.75 (ev_data[13])
+     - 2.75 (ev_data[4])
+   * - east outputs
+     - 6.12 (shot_start)
+     - 0.39 (out_data[14])
+   * - SPI inputs
+     - 16.76 (spi_mosi)
+     - 0.90 (spi_mosi)
+   * - spi_miso
+     - 11.15
+     - 2.37
+
+Output pad drive
+================
+
+Each output drives a 10 pF board load, and the east bus must settle within
+a 17.39 ns period. We use sg13g2_IOPadOut16mA for every output. The 4 mA
+pad gives edges of 13 to 14 ns at the slow corner, which would leave out_clk
+and the data barely reaching their levels within a period. The 30 mA pad
+shortens the slow edge from 3.75 to 2.44 ns, which no budget needs, at
+nearly twice the switching current through the ring's four IOVDD and four
+IOVSS pads.
+
+None of the three output pads allows 10 pF by its max_capacitance at any
+corner. The load lies inside their delay tables, which reach 15 pF, so the
+outputs are timed from the tables, and the sign-off configuration lists the
+pad pins with this reason. The table below was printed by ``make
+pad-drive`` (scripts/pad_drive.py) and is pasted unchanged. It interpolates
+the kit's I/O Liberty of each corner at 10 pF and at a slew of 0.35 ns at
+the c2p pin, near the median of 0.38 ns that the hand-off read-back of run
+05 found at the slow corner. The slews are lower at the typical and fast
+corners (0.25 and 0.17 ns), which changes the delays by less than 0.1 ns.
+Slews are from 10% to 90% of the swing, as in the kit's tables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - cell
+     - drive (mA)
+     - rise delay (ns)
+     - fall delay (ns)
+     - rise slew (ns)
+     - fall slew (ns)
+     - max_capacitance (pF)
+   * - slow
+     - sg13g2_IOPadOut4mA
+     - 4
+     - 8.74
+     - 8.61
+     - 14.17
+     - 13.33
+     - 0.66
+   * - slow
+     - sg13g2_IOPadOut16mA
+     - 16
+     - 4.37
+     - 4.06
+     - 3.75
+     - 3.55
+     - 2.10
+   * - slow
+     - sg13g2_IOPadOut30mA
+     - 30
+     - 4.22
+     - 3.92
+     - 2.44
+     - 2.54
+     - 2.63
+   * - typ
+     - sg13g2_IOPadOut4mA
+     - 4
+     - 5.52
+     - 5.22
+     - 9.19
+     - 8.48
+     - 1.11
+   * - typ
+     - sg13g2_IOPadOut16mA
+     - 16
+     - 2.72
+     - 2.29
+     - 2.45
+     - 2.26
+     - 4.21
+   * - typ
+     - sg13g2_IOPadOut30mA
+     - 30
+     - 2.65
+     - 2.22
+     - 1.62
+     - 1.67
+     - 4.53
+   * - fast
+     - sg13g2_IOPadOut4mA
+     - 4
+     - 3.86
+     - 3.62
+     - 6.43
+     - 6.01
+     - 1.69
+   * - fast
+     - sg13g2_IOPadOut16mA
+     - 16
+     - 1.94
+     - 1.52
+     - 1.73
+     - 1.61
+     - 6.50
+   * - fast
+     - sg13g2_IOPadOut30mA
+     - 30
+     - 1.93
+     - 1.48
+     - 1.18
+     - 1.22
+     - 9.69
+
+Resets
+======
+
+The chip has one reset pin, rst_n, and three resets that the host controls.
+What each does alone, while it is asserted and after it ends, is given in
+the table Resets seen from outside of the Shingle-LHF interface
+specification. In short, rst_n resets the whole chip, drives every output
+low and stops out_clk, and after its release the chip clears its banks for
+516 core cycles before the first pixel can start. CTRL.SOFT_RESET holds only
+the datapath, while SPI, the registers, the counters and out_clk go on. A
+high spi_cs_n resets only the SPI frame logic, and a BIST run holds the
+datapath as the soft reset does.
+
+The behaviour of the east outputs around each reset is being changed, so
+that they change only just after rising edges of out_clk, where the
+receiver samples them, also when a reset cuts a frame short. The section
+Output frames and the table Resets seen from outside of the Shingle-LHF
+interface specification give the behaviour, and how a receiver recognises
+a frame that a reset cut short.
+
+Power
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - supply
+     - pads
+     - voltage, slow / typical / fast corner
+   * - VDD, VSS (core)
+     - 6 and 6: one each on the west, east and north sides, three each on the south side
+     - 1.08 / 1.20 / 1.32 V
+   * - IOVDD, IOVSS (I/O ring)
+     - 4 and 4: two each on the east side, one each on the north and south sides
+     - 3.0 / 3.3 / 3.6 V
+
+The west side has no I/O supply pads and takes its I/O supply from the
+ring. The power of the workload (a fuse pass while a frame goes out) was
+24.6 mW in run 05 at the typical corner, of which the pads took 7.5 mW and
+the SRAM macros 5.5 mW. The macro share comes from their Liberty model, so
+the total is an estimate.
+
+The static IR drop limit is 2% of 1.2 V (24 mV) on VDD and on VSS at 1.25
+times the workload power. The chip is the top level, so the whole budget is
+its own and the drop is measured from the bond pads, which the sign-off
+analysis holds at the ideal supply. Static drop scales with current, so the
+limit at the workload power is 1.6% (19.2 mV). Run 05 found 2.38 mV (0.20%)
+on VDD and a rise of 2.39 mV (0.20%) on VSS, both at the workload power and
+both resting on the estimated macro power. The worst points lie at the
+east edge of the spine between the bank columns, about 1,300 um from the
+nearest pad of their rail, as the maps show. Each map marks the six pads of
+its rail and leaves the macros blank. The maps are drawn by ``make
+ir-maps`` (scripts/ir_map.py) from the sign-off command's voltage files.
+
+.. image:: ir_vdd.png
+   :width: 600
+   :alt: static drop on VDD, run 05
+
+.. image:: ir_vss.png
+   :width: 600
+   :alt: static rise on VSS, run 05
+
+Test
+====
+
+test_mode and scan_en are tied low on the board. The tester drives both,
+with clk at 25 MHz for every clock inside the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - test_mode
+     - scan_en
+     - clk
+     - use
+   * - scan shift
+     - 1
+     - 1
+     - 25 MHz
+     - shift the eight chains, every clock gate open
+   * - scan capture
+     - 1
+     - 0
+     - 25 MHz
+     - capture into the scan flops
+   * - memory BIST
+     - 0
+     - 0
+     - 115 MHz
+     - March C- on all twelve SRAM macros at speed
+
+There are eight chains of 503 and 504 flops. Chain k enters at ev_data[k]
+and leaves at out_data[k] for k from 0 to 7, so a shift takes 504 clk
+cycles. In the test modes rst_n clears the flops directly, with the reset
+synchronizers bypassed, so the tester changes rst_n only while clk is
+stopped. The rules for switching test_mode (spi_cs_n high, the event bus
+idle, and rst_n asserted before functional use) are given under Test mode
+in the Shingle-LHF interface specification.
+
+Memory BIST runs in functional mode and is started over SPI. The host
+writes the registers below in this order:
+
+1. CTRL = 0x0001, which sets SOFT_RESET and holds the datapath.
+2. CMD = 0x0001, which sets BIST_START. A start while SOFT_RESET is 0 or a
+   run is busy is refused and sets BIST_REFUSED.
+3. STATUS is read until BIST_DONE is 1. A run takes 10,255 core cycles
+   (89.2 us at 115 MHz).
+4. BIST_FAIL and BIST_FAIL_MAP tell which macros failed.
+5. CTRL = 0x0000, or 0x0002 to start pixels. The banks are cleared for 516
+   core cycles before the first pixel.
+
+.. list-table:: Registers used by BIST
+   :header-rows: 1
+
+   * - address
+     - register
+     - bits used
+   * - 0x02
+     - CTRL
+     - [0] SOFT_RESET, [1] RUN
+   * - 0x03
+     - CMD
+     - [0] BIST_START
+   * - 0x04
+     - STATUS
+     - [1] BIST_BUSY, [2] BIST_DONE, [3] BIST_FAIL, [4] BIST_REFUSED
+   * - 0x05
+     - BIST_FAIL_MAP
+     - bit g for bank g (0 to 9), bit 10 for fused buffer 0, bit 11 for fused buffer 1
+
+The full register table, with the reset values and the rules when a BIST
+start meets other requests, is in the Shingle-LHF interface specification
+under Registers and BIST.
+
+Hand-off views
+==============
+
+``make handoff`` builds the views below in ``build/handoff`` from the
+routed layout. The corners are those of sign-off: slow (1.08 V, 125 C),
+typical (1.2 V, 25 C) and fast (1.32 V, -40 C).
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+     - content
+   * - GDS
+     - shingle.gds
+     - the chip with pads, bond pads, seal ring, fill and the pin names as labels
+   * - LEF
+     - shingle.lef
+     - abstract of 2692 x 2888 um, signal pins on Metal5 and supply pins on TopMetal2 over the bond pads
+   * - Liberty
+     - shingle.slow.lib, shingle.typ.lib, shingle.fast.lib
+     - timing model of the routed chip, extracted in func mode
+   * - netlist
+     - shingle.v
+     - the routed netlist with its supplies and every physical cell (pads, bond pads, fillers, decaps, diodes and spares)
+   * - SPEF
+     - shingle.slow.spef, shingle.typ.spef, shingle.fast.spef
+     - parasitics of the routed chip
+   * - SDC
+     - func.sdc, shift.sdc, capture.sdc, bist.sdc
+     - the constraints of each mode on the routed chip, with propagated clocks
+
+``make handoff-readback`` reads the views back, the abstract under a board
+netlist in every mode and corner and the flat netlist with its SPEF in func
+mode, and fails if one does not read or link or if an SPEF annotates less
+than 95% of the nets. Its findings on the views of run 05 are in the run
+record Hand-off read-back, and three of them matter to a user of the views:
+
+* The Liberty view cannot time the east outputs against out_clk. It has no
+  arc from clk to the out_clk pin, and the SDC defines out_clk from a pin
+  inside the chip, so on the abstract the east outputs carry only their
+  delay from clk. Their timing against out_clk must be taken from the flat
+  netlist with its SPEF.
+* The Liberty view describes func mode only. The shift and capture SDCs
+  read on it, but the arcs are not those of the test modes.
+* The hand-off SPEF carries about 1.6 pF on each port net, the metal of the
+  pad cell's pad pin, the bond pad and the port. Sign-off leaves it out, so
+  the hand-off views show the inputs up to 2.1 ns slower in setup than
+  sign-off does, and spi_miso 0.8 ns better in hold at the fast corner.
+
+All three SPEF files come from one process model and agree to within
+rounding, so the corners differ in their libraries only.
+
+Estimates
+=========
+
+These figures rest on models that are not complete, and are marked as
+estimates wherever they are quoted:
+
+* The SRAM macros' fast view exists only at -55 C, while the rest of the
+  fast corner is at -40 C. Hold into the macros at the fast corner rests on
+  it, and run 05 had its least hold slack there (0.043 ns, from a bank
+  slice register into its bank).
+* The macros' power comes from their Liberty model, so the workload power
+  and the IR drop figures are estimates.
+* The margins of the macro read paths under Sizes and margins in the
+  Shingle-LHF specification come from the macros' Liberty model.
+* The output pad figures come from the kit's I/O Liberty tables.
+
+Open items
+==========
+
+This section will be completed from the final run. Today these are open:
+
+* The design is not signed off. The sign-off command's rtl check leaves 20
+  of 3,954 registers unproved, because it pairs registers by name and the
+  fused buffers' read capture registers are named differently in the RTL
+  and in the netlist. The flow's equivalence checks prove the netlists equal
+  to the RTL.
+* The DRC markers of run 05 at the north and south VDD pad straps were
+  mended, and the rebuilt GDS passes the kit's rules. The next full run
+  confirms it, together with the sign-off record.
+* The reset behaviour of the east outputs is being changed, as described
+  under Resets.
+* The hand-off views do not time the east outputs against out_clk from the
+  Liberty view, and they carry the pad side of the port nets, as described
+  under Hand-off views.
