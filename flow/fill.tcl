@@ -1,4 +1,4 @@
-# Filler cells, the final layout of shingle and its routed figures
+# Filler cells of shingle and its routed figures
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corners.tcl]
@@ -10,9 +10,6 @@ global_connect
 check_placement -verbose
 
 write_stage 12_fill
-write_db $RESULTS_DIR/final.odb
-write_def $RESULTS_DIR/final.def
-write_verilog $RESULTS_DIR/final.v
 
 # Checks of the routed layout
 drt::check_drc -output_file $RESULTS_DIR/12_fill_drc.rpt
@@ -22,13 +19,14 @@ close $drc_file
 check_antennas -report_file $RESULTS_DIR/12_fill_antenna.rpt
 report_design_area
 
-# Timing on extracted wires, each corner. The database and DEF are written
-# first, since extraction drops the router's patches.
-extract_parasitics -ext_model_file $RCX_RULES
-write_spef $RESULTS_DIR/final.spef
-read_spef $RESULTS_DIR/final.spef
+# Timing on extracted wires, every mode and corner. The database and DEF are
+# written first, since extraction drops the router's patches. The ECO stage
+# reads these parasitics with the database.
+extract_routed $RESULTS_DIR/12_fill
+add_routed_scenes
+read_routed $RESULTS_DIR/12_fill
 report_corners "Routed, extracted"
-foreach scene {slow fast} {
+foreach scene {slow typ fast} {
   puts "Corner $scene"
   report_clock_latency -scenes $scene -digits 3
   report_clock_skew -scenes $scene -digits 3

@@ -157,3 +157,22 @@ set DETAILED_ROUTE_END_ITER 64
 # Filler after routing, and extraction of the routed layout
 set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set RCX_RULES $PLATFORM_DIR/rcx_patterns.rules
+
+# The routed layout is timed in every mode at the slow, typical and fast
+# corners, as sign-off times it. Extraction is nominal, and each corner
+# scales the wire capacitance by the factor that the sign-off command's
+# parasitics carry for this kit.
+set TYP_LIB_FILES [list \
+  $PLATFORM_DIR/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $PLATFORM_DIR/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $KIT_REF/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
+  $KIT_REF/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib]
+set CAPTURE_SDC constraints/capture.sdc
+set BIST_SDC constraints/bist.sdc
+set RC_CORNER_SCALE {slow 1.12 typ 1.0 fast 0.88}
+
+# ECO on the routed layout: the slack that its repairs aim at. The routed
+# timing reads hold at the fast corner up to 4 ps better than sign-off, so
+# hold keeps a margin.
+set ECO_SETUP_MARGIN 0.0
+set ECO_HOLD_MARGIN 0.03
