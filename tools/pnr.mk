@@ -82,19 +82,24 @@ pnr-clean:
 .PHONY: floorplan pads macros scan pdn global_place detail_place place picture check_plan pnr-clean FORCE
 FORCE:
 
-# Stages after placement: spare cells, clock trees, routing and filler. From
-# the clock tree on, each stage times functional mode at the slow and fast
-# corners and scan shift, so the shift constraints are among its inputs.
+# Stages after placement: spare cells, clock trees, routing, filler and the
+# ECO on the routed layout. From the clock tree on, each stage times
+# functional mode at the slow and fast corners and scan shift, so the shift
+# constraints are among its inputs. The routed stages time every mode at
+# three corners and read the capture and BIST constraints too.
 PNR_SCRIPT_8_spares        := flow/spares.tcl
 PNR_SCRIPT_9_cts           := flow/cts.tcl
 PNR_SCRIPT_10_global_route := flow/grt.tcl
 PNR_SCRIPT_11_detail_route := flow/drt.tcl
 PNR_SCRIPT_12_fill         := flow/fill.tcl
+PNR_SCRIPT_13_eco          := flow/eco.tcl
 PNR_MODE_INPUTS            := flow/corners.tcl constraints/shift.sdc constraints/test.sdc
+PNR_ROUTED_INPUTS          := $(PNR_MODE_INPUTS) constraints/capture.sdc constraints/bist.sdc
 PNR_INPUTS_9_cts           := $(PNR_MODE_INPUTS)
 PNR_INPUTS_10_global_route := $(PNR_MODE_INPUTS)
 PNR_INPUTS_11_detail_route := $(PNR_MODE_INPUTS)
-PNR_INPUTS_12_fill         := $(PNR_MODE_INPUTS)
+PNR_INPUTS_12_fill         := $(PNR_ROUTED_INPUTS)
+PNR_INPUTS_13_eco          := $(PNR_ROUTED_INPUTS)
 ROUTED_PICTURE             := doc/layout_routed.png
 
 $(eval $(call PNR_STAGE_RULE,8_spares,7_detail_place))
@@ -102,19 +107,27 @@ $(eval $(call PNR_STAGE_RULE,9_cts,8_spares))
 $(eval $(call PNR_STAGE_RULE,10_global_route,9_cts))
 $(eval $(call PNR_STAGE_RULE,11_detail_route,10_global_route))
 $(eval $(call PNR_STAGE_RULE,12_fill,11_detail_route))
+$(eval $(call PNR_STAGE_RULE,13_eco,12_fill))
 
-# The last stage also writes the final layout, its netlist and parasitics
-$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.spef: $(PNR_DIR)/12_fill.odb
+# The ECO stage also reads the filled layout's parasitics, and writes the
+# final layout, its netlist and parasitics
+$(PNR_DIR)/12_fill.spef: $(PNR_DIR)/12_fill.odb
+$(PNR_DIR)/13_eco.odb: $(PNR_DIR)/12_fill.spef
+$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.spef: $(PNR_DIR)/13_eco.odb
 
 spares: $(PNR_DIR)/8_spares.odb
 cts: $(PNR_DIR)/9_cts.odb
 global_route: $(PNR_DIR)/10_global_route.odb
 detail_route: $(PNR_DIR)/11_detail_route.odb
+fill: $(PNR_DIR)/12_fill.odb
+eco: $(PNR_DIR)/13_eco.odb
 
-# Routed design: final layout, figures at each corner and picture
-route: $(PNR_DIR)/12_fill.odb
+# Routed design: final layout, what the ECO changed, figures in each mode
+# and corner, and picture
+route: $(PNR_DIR)/13_eco.odb
 	@cat $(PNR_DIR)/*.time
-	@grep -E "^(Design area|Router's check|  (slow|fast|shift_slow|shift_fast) )" $(PNR_DIR)/12_fill.log
+	@grep -E "^(Design area|Router's check)" $(PNR_DIR)/12_fill.log
+	@sed -n '/^ECO result/,$$p' $(PNR_DIR)/13_eco.log
 
 $(ROUTED_PICTURE): $(PNR_DIR)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ IMAGE_WIDTH=800 \
@@ -127,4 +140,4 @@ route-clean:
 
 pnr-clean: route-clean
 
-.PHONY: spares cts global_route detail_route route routed_picture route-clean
+.PHONY: spares cts global_route detail_route fill eco route routed_picture route-clean
