@@ -39,12 +39,14 @@ close $sdc_out
 read_sdc $model_sdc
 set_propagated_clock [all_clocks]
 
-# Parasitics. The platform's rules hold a single process model, so every
-# corner gets the same resistance and capacitance.
-source $PLATFORM_DIR/setRC.tcl
-define_process_corner -ext_model_index 0 $corner
-extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
-write_spef $out_dir/$DESIGN_NAME.$corner.spef
+# Parasitics of the corner as the routed stages extracted them. The pad port
+# nets carry no wire and stay unannotated, so the model times them with the
+# pad's pin capacitance and the board load, as sign-off does.
+set spef $::env(SPEF_BASE).$corner.spef
+if {![file exists $spef]} {
+  error "no parasitics $spef for corner $corner"
+}
+file copy -force $spef $out_dir/$DESIGN_NAME.$corner.spef
 read_spef $out_dir/$DESIGN_NAME.$corner.spef
 
 # Timing model
