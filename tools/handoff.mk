@@ -8,12 +8,13 @@ HANDOFF_MODES   := func shift capture bist
 
 HANDOFF_ENV = NUM_CORES=$(PNR_THREADS) HANDOFF_DIR=$(HANDOFF_DIR) DEF_FILE=$(HANDOFF_DEF)
 
-# Liberty and SPEF of one corner. With several corners in one session the
-# fast model takes the slow clock-to-output, so each corner runs alone.
+# Liberty and SPEF of one corner, from the routed stages' parasitics of that
+# corner. With several corners in one session the fast model takes the slow
+# clock-to-output, so each corner runs alone.
 $(HANDOFF_DIR)/shingle.%.lib $(HANDOFF_DIR)/shingle.%.spef: \
-    $(HANDOFF_DEF) $(HANDOFF_SDC) flow/handoff_corner.tcl flow/settings.tcl
+    $(HANDOFF_DEF) $(basename $(HANDOFF_DEF)).%.spef $(HANDOFF_SDC) flow/handoff_corner.tcl flow/settings.tcl
 	@mkdir -p $(HANDOFF_DIR)
-	$(HANDOFF_ENV) CORNER=$* SDC_FILE=$(HANDOFF_SDC) \
+	$(HANDOFF_ENV) CORNER=$* SDC_FILE=$(HANDOFF_SDC) SPEF_BASE=$(basename $(HANDOFF_DEF)) \
 	  /usr/bin/time -f "handoff $* %e s" -o $(HANDOFF_DIR)/$*.time \
 	  $(PNR) -exit flow/handoff_corner.tcl > $(HANDOFF_DIR)/$*.log 2>&1 || \
 	  { tail -20 $(HANDOFF_DIR)/$*.log; exit 1; }

@@ -114,6 +114,7 @@ $(eval $(call PNR_STAGE_RULE,13_eco,12_fill))
 $(PNR_DIR)/12_fill.spef: $(PNR_DIR)/12_fill.odb
 $(PNR_DIR)/13_eco.odb: $(PNR_DIR)/12_fill.spef
 $(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.spef: $(PNR_DIR)/13_eco.odb
+$(foreach corner,slow typ fast,$(PNR_DIR)/final.$(corner).spef): $(PNR_DIR)/13_eco.odb
 
 spares: $(PNR_DIR)/8_spares.odb
 cts: $(PNR_DIR)/9_cts.odb
