@@ -175,21 +175,25 @@ Shot k of a pixel (from 0) belongs to group k mod GROUPS. The dithers of one pix
 lie in 0 to DITHER_MAX and no two groups share one. Within a pixel shot_start
 rises every SHOT_PERIOD core cycles. It can rise only at an out_clk edge, so with
 an odd SHOT_PERIOD the intervals alternate between SHOT_PERIOD - 1 and
-SHOT_PERIOD + 1 core cycles and the average is exact. A pulse that has begun
-finishes at full width through a soft reset and is counted for the tag. A laser_trig that has not
-begun when the datapath enters reset is dropped, and no shot starts while it is in
-reset.
+SHOT_PERIOD + 1 core cycles and the average is exact.
+
+Both outputs change only just after a rising edge of out_clk, also around every
+reset. A pulse that has begun finishes at full width, through a soft reset and
+through ``rst_n``. Through a soft reset it is counted for the tag, while after
+``rst_n`` the count starts again from 0. A laser_trig that has not begun when the
+datapath enters reset is dropped, and no shot starts while it is in reset. After
+``rst_n`` falls, no pulse begins at any out_clk rising edge but the first.
 
 Output frames
 =============
 
 out_valid, out_frame and out_data change just after a rising edge of out_clk, and
-the receiver samples them on the rising edge after that. The one exception is the
-clear when the datapath enters reset, described at the end of this section. A
-frame is 1,032 words, one per out_clk period, with out_valid and out_frame both
-high on every word and low between frames, where out_data is 0. Frames that follow
-each other are separated by exactly two idle out_clk periods, so each takes 1,034
-periods, and frames leave in pixel order.
+the receiver samples them on the rising edge after that. This holds around every
+reset too, as described at the end of this section. A frame is 1,032 words, one
+per out_clk period, with out_valid and out_frame both high on every word and low
+between frames, where out_data is 0. Frames that follow each other are separated
+by exactly two idle out_clk periods, so each takes 1,034 periods, and frames leave
+in pixel order.
 
 ============ ===============================================================
 word         content
@@ -220,11 +224,14 @@ bit meaning
 3   the pixel was held for a free fused buffer before it started
 === =======================================================================
 
-When the datapath enters reset, out_frame, out_valid and out_data are cleared at
-once and the frame in progress is cut short. The clear follows a core clock edge,
-which can lie in the middle of an out_clk period, and the receiver sees all three
-at 0 from its next sampling edge on. The receiver must drop a frame of fewer than
-1,032 words. Frames not yet begun are lost.
+When the datapath enters reset, the frame in progress is cut short at a rising
+edge of out_clk. From the first or second out_clk rising edge after the datapath
+enters reset, out_valid, out_frame and out_data are 0, and the words sent before
+that edge are whole. For the soft reset that edge comes at most 9 core cycles after
+edge 32 of the SPI write that sets CTRL.SOFT_RESET. For ``rst_n`` the bounds are
+given under Resets seen from outside. The receiver must drop a frame of fewer than
+1,032 words. Frames not yet begun are lost. BIST can start only while the soft
+reset holds the datapath, so it never cuts a frame.
 
 SPI
 ===
@@ -261,6 +268,25 @@ frame after a write returns the stored value of that write. Reads have no side
 effect, except that reading EVENTS_LO copies bits 31:16 of the event count into
 EVENTS_HI in the same cycle as bits 15:0 are taken. This also happens when a read
 frame ends after edge 8.
+
+Test mode
+---------
+
+While test_mode is 1 the SPI frame logic runs on clk instead of spi_sclk, and only
+``rst_n`` resets it, so spi_cs_n has no effect. With scan_en at 0 the frame logic
+takes the first 32 rising edges of clk after rst_n is released as one frame,
+whatever spi_cs_n does, and ignores clk from then on until rst_n is asserted
+again. spi_mosi is sampled and spi_miso is driven as in a normal frame. With
+spi_mosi held at 0 the frame is a write of 0 to address 0 (ID), which is ignored.
+A register written in this frame keeps its value into functional mode as long as
+rst_n stays high.
+
+When test_mode returns to 0 while spi_cs_n is high, the frame logic is reset at
+once and the next frame on spi_sclk starts normally. The tester should hold
+spi_cs_n high and keep the event bus idle while test_mode changes, because the
+clock muxes switch at that moment and can cut a clock pulse short. After scan
+patterns the register contents are arbitrary, so rst_n must be asserted before
+functional use.
 
 Registers
 =========
@@ -436,10 +462,10 @@ Resets seen from outside
      - while it is asserted
      - after it ends
    * - ``rst_n`` low
-     - Every output is 0 and out_clk stays low. Event transfers and SPI frames are ignored. Registers, counters, the shot count and the tag table take their reset values.
-     - out_clk starts within 3 core cycles. The clear sweep runs (SWEEP_BUSY). An SPI frame may start at once, and a transfer is taken from the first ev_clk cycle in which the ev_clk domain is out of reset.
+     - The east outputs change only just after out_clk rising edges. out_clk rises for the last time at clk edge 2, 3 or 4, every east output is 0 from that edge on, and out_clk stays low from the next clk edge on. spi_miso is 0 at once. Event transfers and SPI frames are ignored. Registers, counters, the shot count and the tag table take their reset values.
+     - out_clk rises first at clk edge 6 or 7 and then runs. The east outputs stay 0 until the first shot or frame. The clear sweep runs (SWEEP_BUSY). An SPI frame may start at once, and a transfer is taken from the first ev_clk cycle in which the ev_clk domain is out of reset.
    * - CTRL.SOFT_RESET = 1
-     - Transfers are ignored, the FIFO is empty, the pixel, pass and frame in progress are dropped and both buffers are free. SPI works, registers and counters keep their values, out_clk runs, and a shot pulse that has begun finishes. DP_IN_RESET and SWEEP_BUSY read 1, PIXEL_NUMBER 0 and USABLE_LIMIT 1023.
+     - Transfers are ignored, the FIFO is empty, the pixel, pass and frame in progress are dropped and both buffers are free. The frame is cut at an out_clk rising edge (see Output frames). SPI works, registers and counters keep their values, out_clk runs, and a shot pulse that has begun finishes. DP_IN_RESET and SWEEP_BUSY read 1, PIXEL_NUMBER 0 and USABLE_LIMIT 1023.
      - The clear sweep runs, then pixels start from pixel number 0 if RUN is 1.
    * - ``spi_cs_n`` high
      - The SPI frame logic is reset. A write committed at edge 32 still lands.
@@ -447,6 +473,17 @@ Resets seen from outside
    * - BIST
      - As for the soft reset, whatever SOFT_RESET says.
      - The clear sweep runs once the soft reset is also clear.
+   * - ``test_mode`` = 1
+     - Every domain runs on clk, and ``rst_n`` drives every reset directly, that of the east output registers included. spi_cs_n does not reset the SPI frame logic (see Test mode under SPI).
+     - With spi_cs_n high the SPI frame logic is reset at once. After scan patterns, rst_n must be asserted before functional use.
+
+Clock edges in the ``rst_n`` row are the rising edges of clk, counted from the
+first one after rst_n changes. These bounds hold when rst_n stays low for at least
+8 cycles of a running clk. At power-up the east outputs are 0 and out_clk is low
+once clk has run for 8 cycles with rst_n low, and before that they are unknown. A
+shorter low pulse still resets the chip, and the east outputs still change only
+just after out_clk rising edges, but out_clk may then only lengthen one low phase
+instead of stopping.
 
 Every port ignores transfers while the logic behind it is held in reset.
 

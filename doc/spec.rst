@@ -78,12 +78,13 @@ shot_start register itself, so the count always equals the number of pulses that
 the sensor has seen. A table entry is written before any event of its shot can
 reach the realign stage, and it is rewritten 16 shots later.
 
-The shot count, the table and the two output registers are reset by rst_n alone. A
-soft reset cannot put the two dies out of step, because a shot_start pulse that
-has begun finishes at full width and is counted, while a request that has not yet
-reached the output register is dropped along with the rest of the pixel. The
-laser_trig countdown is datapath state, so a trigger that has not begun when the
-datapath enters reset is dropped.
+The shot count and the table are reset by rst_n alone, and the two output
+registers by the output clock domain reset (see Resets). A soft reset cannot put
+the two dies out of step, because a shot_start pulse that has begun finishes at
+full width and is counted, while a request that has not yet reached the output
+register is dropped along with the rest of the pixel. The laser_trig countdown is
+datapath state, so a trigger that has not begun when the datapath enters reset is
+dropped.
 
 Event path
 ----------
@@ -340,7 +341,9 @@ compared with them under Cell count in Sizes and margins.
 The RTL reaches kit cells only through wrappers: the two memories
 (``sram_2p_512x32``, ``sram_1p_512x32``), the clock gate (``clock_gate``), the
 test clock mux (``clock_mux``) and the synchronizers (``sync_2ff``,
-``reset_sync``). Every flop is rising edge with an asynchronous active-low reset.
+``reset_sync``). Every flop is rising edge with an asynchronous active-low reset,
+except the output clock divider and the flops behind ``u_out_sync``
+(``out_delay_q``, ``out_clear_n_q``), which have none.
 
 Floorplan
 =========
@@ -444,10 +447,11 @@ other. The crossings use Gray pointers with two-flop synchronizers in the FIFO, 
 acknowledge toggles for SPI accesses. Every crossing path is limited to one core
 clock period in the constraints.
 
-The divider flop ``out_div_q`` toggles on core_clk, and out_div_clk is defined as
-a generated clock at the output of ``u_out_clk_mux``, one gate after the flop.
-Paths between core_clk and out_div_clk are synchronous, with the divider and the
-mux in the generated clock's source latency. The east output registers run on
+The divider flop ``out_div_q`` toggles on core_clk while the output clock domain
+runs (see Resets), and out_div_clk is defined as a generated clock at the output
+of ``u_out_clk_mux``, one gate after the flop. Paths between core_clk and
+out_div_clk are synchronous, with the divider and the mux in the generated clock's
+source latency. The east output registers run on
 out_div_clk, and the same clock leaves the chip through an output pad as out_clk.
 The east ports are timed against out_clk at the pad, so each port sees its own
 clock at the boundary.
@@ -471,7 +475,7 @@ the SPI frame, command and request registers, the configuration registers
 (clocked on the synchronized write strobe), the event count snapshot, the tag
 table entries, the shot and laser pulse registers, and the east pad registers.
 Synthesis infers the rest. At least 95% of the flops must be behind a gate. The
-synthesized netlist has 3,919 of its 4,028 flops (97.3%) behind one, and the
+synthesized netlist has 3,919 of its 4,037 flops (97.1%) behind one, and the
 synchronizer stages stay ungated. The idle power between pixels must stay at or
 below 15% of full load. In shift, ``scan_en`` opens every gate through its test
 enable. The RTL ties the test enables of the 42 register-group gates low, and the
@@ -492,20 +496,24 @@ Resets
 ======
 
 ``rst_n`` asserts asynchronously and is released through a ``reset_sync`` in each
-domain. The datapath reset is the same chain with the datapath hold added.
+domain. The datapath reset is the same chain with the datapath hold added. The
+output clock domain is the exception, since its registers drive the east pads and
+may change only at out_clk edges, so its reset is built from ``rst_n`` synchronized
+and delayed on core_clk.
 
 ================ ============ ================================= ============================================
 reset            domain       source                            holds
 ================ ============ ================================= ============================================
-core_rst_n       core_clk     ``rst_n``                         ``ctrl_regs``, ``mbist``, divider, gate
-                                                                enables, datapath hold, dither LFSR, shot
-                                                                count, tag table, shot_start and laser_trig
-                                                                registers, capture registers at every macro
+core_rst_n       core_clk     ``rst_n``                         ``ctrl_regs``, ``mbist``, gate enables,
+                                                                datapath hold, dither LFSR, shot count, tag
+                                                                table, capture registers at every macro
 dp_rst_n         core_clk     ``rst_n`` and no datapath hold    FIFO read side, ``acc_front``, bank slices,
                                                                 ``fuse_ctrl``, sort networks, peak engine,
-                                                                ``readout`` with the out_valid, out_frame and
-                                                                out_data registers, ``shot_seq`` pixel logic
-                                                                and laser countdown
+                                                                ``readout`` up to the stage registers,
+                                                                ``shot_seq`` pixel logic and laser countdown
+out_rst_n        out_div_clk  ``rst_n`` synchronized and        out_valid, out_frame, out_data, shot_start and
+                              delayed on core_clk, only while   laser_trig registers
+                              out_clk is stopped
 ev_rst_n         ev_clk       ``rst_n`` and no datapath hold    west capture registers, FIFO write side
 frame reset      spi_clk      ``rst_n`` low or ``spi_cs_n``     SPI frame shift, count and command logic,
                               high, no synchronizer             read acknowledge synchronizer
@@ -517,23 +525,77 @@ BIST holds the datapath. The capture registers at the macro outputs take
 core_rst_n rather than the datapath reset, because BIST reads every macro through
 them while the datapath is held.
 
-The out_valid, out_frame and out_data registers run on out_div_clk but take the
-datapath reset, so they clear asynchronously as the datapath enters reset. This
-clear follows a core_clk edge and can fall in the middle of an out_clk period. It
-is the only change on the east bus that is not launched by an out_clk edge.
+Output clock domain
+-------------------
+
+The five east output registers run on out_div_clk, and the board samples them
+with out_clk. A clear at a core_clk edge could change them in the middle of an
+out_clk period, inside the board's setup and hold window. We therefore never
+clear them from the datapath reset. When the datapath enters reset, the stage
+registers in front of them clear, and the east registers load those zeros at the
+next out_clk edge. The readout's pad clock gate stays open while out_valid is 1,
+and the pulse gate while shot_start or laser_trig is 1, so that edge always
+reaches them.
+
+``rst_n`` stops and restarts out_clk at core_clk edges. The reset synchronizer
+``u_out_sync`` gives ``out_sync_n``, which falls with rst_n and rises two core_clk
+edges after it. Four flops ``out_delay_q`` sample it in a row, the first of them
+acting as a synchronizer stage for the asynchronous fall. The divider runs while
+``out_delay_q[2]`` is 1. ``out_clear_n_q`` registers ``out_sync_n`` or
+``out_delay_q[3]``, so it falls only after the divider has stopped and rises three
+cycles before it restarts, and the ``reset_sync`` ``u_out_rst`` behind it clears the
+east registers. Counting core_clk edges from the one at which the new level is
+first taken, we get:
+
+===== ===================================================================
+edge  after rst_n falls
+===== ===================================================================
+1     ``out_delay_q[0]`` low (``out_sync_n`` fell with rst_n)
+3     ``out_delay_q[2]`` low, the divider toggles for the last time
+4     divider low, out_clk stopped
+5     ``out_clear_n_q`` low, ``u_out_rst`` clears the east output registers
+===== ===================================================================
+
+===== ===================================================================
+edge  after rst_n rises
+===== ===================================================================
+2     ``out_sync_n`` high
+3     ``out_clear_n_q`` high
+5     ``u_out_rst`` releases the east output registers
+6     first rising edge of out_clk
+===== ===================================================================
+
+The two cycles that ``u_out_rst`` adds to the release leave one core cycle of
+recovery before the first out_clk edge, and the clear comes one cycle after
+out_clk has stopped, so the east registers never clear while out_clk runs. In
+normal operation they are 0 by then, because the datapath registers in front of
+them cleared as rst_n fell, and the last out_clk edge loaded the zeros at least a
+core cycle later. The clear matters at power-up, where it is the first thing
+that gives them a value. The divider has no reset, because clearing it on rst_n
+would cut an out_clk period short. It follows ``out_delay_q[2]`` alone, so a rst_n
+pulse of a few cycles only lengthens one low phase of out_clk and never makes a
+short high phase.
+
+rst_n falls at any time, so a datapath register in front of an east register can
+clear in the aperture of an out_clk edge. That east register then resolves within
+a fraction of the period, long before the board samples it, and the next edge
+loads 0 anyway. The same holds for the pad and pulse clock gates, whose enables
+come partly from datapath registers.
 
 In the test modes each ``reset_sync`` passes the ``rst_n`` pin to its output, and
 its stages are cleared from the pin alone. The datapath hold is a scan flop, and
-shifting would otherwise toggle the reset that it drives. The bypass and the stage
-clear are kit mux cells (sg13g2_mux2_1), because synthesis builds a plain choice
-from gates through which the raw reset would reach the clears in functional mode
-too.
+shifting would otherwise toggle the reset that it drives. The same holds for
+``out_clear_n_q`` in front of ``u_out_rst``. ``u_out_sync`` needs no bypass, since
+its output reaches only data inputs. The bypass and the stage clear are kit mux
+cells (sg13g2_mux2_1), because synthesis builds a plain choice from gates through
+which the raw reset would reach the clears in functional mode too.
 
 Each reset alone does the following:
 
 * ``rst_n`` low resets everything, stops out_clk low and drives every output
-  low. After its release the registers hold their reset values, the clear sweep
-  runs for 516 cycles, and the shot count starts from 0.
+  low, the east outputs at out_clk edges as described above. After its release
+  the registers hold their reset values, the clear sweep runs for 516 cycles, and
+  the shot count starts from 0.
 * CTRL.SOFT_RESET at 1 holds the datapath in reset. The FIFO empties, an
   accumulation, pass or frame in progress is dropped, and both buffers become
   free. Registers, counters, the SPI slave, the shot count, the tag table, the
@@ -544,7 +606,10 @@ Each reset alone does the following:
   completed at edge 32 still lands, because it is held in registers that only
   ``rst_n`` resets. The frame logic comes out of reset as ``spi_cs_n`` falls, at
   least half a clock ahead of edge 1. ``spi_sclk`` does not run between frames,
-  so a clocked synchronizer would swallow the first edges of a frame.
+  so a clocked synchronizer would swallow the first edges of a frame. In the test
+  modes the frame logic runs on ``clk`` and only ``rst_n`` resets it, so it takes
+  the first 32 clk edges after the release as one frame and then stops until the
+  next rst_n.
 * BIST holds the datapath exactly as the soft reset does, from its accepted start
   until at least two cycles after the BIST enable has fallen, whatever SOFT_RESET
   says. The clear sweep follows.
@@ -601,8 +666,8 @@ Scan
 
 The flow replaces flops with scan flops once the floorplan exists and before the
 power grid is built, and after global placement it links them by location into
-eight chains that may differ in length by 5% at most. The 4,028 flops form chains
-of 503 and 504 flops, a spread of 0.2%. Scan data comes in on ``ev_data[7:0]`` and
+eight chains that may differ in length by 5% at most. The 4,037 flops form chains
+of 504 and 505 flops, a spread of 0.2%. Scan data comes in on ``ev_data[7:0]`` and
 goes out on ``out_data[7:0]``, which the top switches to the scan outputs in test
 mode. Shift runs at 25 MHz with every clock gate open. A scan shift simulation
 through every chain runs on the final netlist.

@@ -9,6 +9,7 @@ module readout (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        core_rst_n,
+  input  logic        out_rst_n,
   input  logic        out_div_clk,
   input  logic        pass_start,
   input  logic        wr_valid,
@@ -217,27 +218,27 @@ module readout (
   end
 
   // Pin registers. They also return BIST reads, which run while the
-  // datapath is held in reset, so only the pad reset clears them.
-  logic       capture_load [2];
-  logic [31:0] capture [2];
+  // datapath is held in reset, so only the pad reset clears them. They are
+  // plain vectors, so that they keep their own names where the RTL is read
+  // flat.
+  logic [1:0]  capture_load;
+  logic [63:0] capture;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      for (int b = 0; b < 2; b++) begin
-        capture_load[b] <= 1'b0;
-        capture[b] <= 32'd0;
-      end
+      capture_load <= 2'b00;
+      capture <= 64'd0;
     end else begin
       for (int b = 0; b < 2; b++) begin
         capture_load[b] <= mem_read[b] | (bist_en & bist_men & bist_ren);
         if (capture_load[b]) begin
-          capture[b] <= mem_dout[b];
+          capture[b*32 +: 32] <= mem_dout[b];
         end
       end
     end
   end
 
-  assign rd_data = {capture[1], capture[0]};
+  assign rd_data = capture;
 
   // Frame word
   logic [15:0] header_word;
@@ -257,7 +258,7 @@ module readout (
     endcase
   end
 
-  assign bin_pair = capture[stream_buffer];
+  assign bin_pair = stream_buffer ? capture[63:32] : capture[31:0];
   assign frame_word = (word_index < 11'd8) ? header_word : (word_index[0] ? bin_pair[31:16] : bin_pair[15:0]);
 
   logic        stage_frame;
@@ -281,6 +282,11 @@ module readout (
   // only at a frame start and at the end of the gap, where the pad registers
   // hold either way. The test enable is tied low here, and the layout flow's
   // scan step connects it.
+  //
+  // The datapath reset does not reach the pad registers. When it clears the
+  // stage registers, out_valid keeps the gate open and the pad registers load
+  // the zeros at the next output clock edge, so the bus changes only at
+  // out_clk edges. Their own reset acts only while out_clk is stopped.
   logic pad_open;
   logic pad_clk;
 
@@ -293,8 +299,8 @@ module readout (
     .gclk        (pad_clk)
   );
 
-  always_ff @(posedge pad_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge pad_clk or negedge out_rst_n) begin
+    if (!out_rst_n) begin
       out_valid <= 1'b0;
       out_frame <= 1'b0;
       out_data <= 16'd0;

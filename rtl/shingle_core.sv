@@ -101,13 +101,43 @@ module shingle_core #(
   // does not run between frames
   assign spi_frame_rst_n = test_mode ? rst_n : (rst_n & ~spi_cs_n);
 
-  // Output clock divider
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      out_div_q <= 1'b0;
-    end else begin
-      out_div_q <= ~out_div_q;
-    end
+  // Output clock domain reset. rst_n is synchronized and delayed on the core
+  // clock, so that out_clk stops low and restarts at core clock edges. The
+  // east output registers clear only while out_clk is stopped, from a cycle
+  // after the divider stops until a cycle before it restarts. By then they
+  // have loaded the zeros of the datapath, which rst_n cleared at once.
+  logic       out_sync_n;
+  logic [3:0] out_delay_q;
+  logic       out_clear_n_q;
+  logic       out_rst_n;
+
+  sync_2ff u_out_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (1'b1),
+    .q     (out_sync_n)
+  );
+
+  // out_sync_n falls asynchronously, so the first delay stage is a
+  // synchronizer stage. The OR masks that fall, since the last stage is
+  // still high then.
+  always_ff @(posedge clk) begin
+    out_delay_q <= {out_delay_q[2:0], out_sync_n};
+    out_clear_n_q <= out_sync_n | out_delay_q[3];
+  end
+
+  reset_sync u_out_rst (
+    .clk        (clk),
+    .arst_n     (out_clear_n_q),
+    .test_mode  (test_mode),
+    .test_rst_n (rst_n),
+    .rst_n      (out_rst_n)
+  );
+
+  // Output clock divider. A reset would cut an out_clk period short, so it
+  // has none and stops low on its own.
+  always_ff @(posedge clk) begin
+    out_div_q <= out_delay_q[2] & ~out_div_q;
   end
 
   // Register file and SPI
@@ -311,6 +341,7 @@ module shingle_core #(
     .clk             (clk),
     .core_rst_n      (core_rst_n),
     .rst_n           (dp_rst_n),
+    .out_rst_n       (out_rst_n),
     .out_div_clk     (out_div_clk),
     .run             (cfg_run),
     .shots           (cfg_shots),
@@ -517,6 +548,7 @@ module shingle_core #(
     .clk             (readout_gclk),
     .rst_n           (dp_rst_n),
     .core_rst_n      (core_rst_n),
+    .out_rst_n       (out_rst_n),
     .out_div_clk     (out_div_clk),
     .pass_start      (pass_start),
     .wr_valid        (sort_out_valid),

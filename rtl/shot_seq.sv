@@ -3,14 +3,15 @@
 // distinct dither for every group, fire SHOTS shots one every SHOT_PERIOD
 // cycles, keep the accept window open for DRAIN cycles after the last one and
 // start the fuse pass. The shot pulses, the shot count and the tag table run
-// on the output clock and only the pad reset clears them, since the sensor
-// counts the same pulses.
+// on the output clock and no soft reset clears them, since the sensor counts
+// the same pulses.
 module shot_seq #(
   parameter int GROUPS = 8
 ) (
   input  logic                 clk,
   input  logic                 core_rst_n,
   input  logic                 rst_n,
+  input  logic                 out_rst_n,
   input  logic                 out_div_clk,
   input  logic                 run,
   input  logic [15:0]          shots,
@@ -387,18 +388,26 @@ module shot_seq #(
 
   // Shot pulse, shot count and tag table. The count and the table entry
   // follow the shot_start register itself, and a soft reset never touches
-  // them, so the tags stay in step with the pulses the sensor has seen.
+  // them, so the tags stay in step with the pulses the sensor has seen. The
+  // pulse registers take the output clock domain reset, which acts only
+  // while out_clk is stopped, so a pulse that has begun ends at full width.
   logic [3:0] pulse_group;
   logic [3:0] tag_count;
   logic [3:0] tag_table [16];
 
+  always_ff @(posedge pulse_clk or negedge out_rst_n) begin
+    if (!out_rst_n) begin
+      shot_start <= 1'b0;
+    end else begin
+      shot_start <= shot_request;
+    end
+  end
+
   always_ff @(posedge pulse_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      shot_start <= 1'b0;
       pulse_group <= 4'd0;
       tag_count <= 4'd0;
     end else begin
-      shot_start <= shot_request;
       if (shot_request) begin
         pulse_group <= request_group;
       end
@@ -454,8 +463,8 @@ module shot_seq #(
     end
   end
 
-  always_ff @(posedge pulse_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge pulse_clk or negedge out_rst_n) begin
+    if (!out_rst_n) begin
       laser_trig <= 1'b0;
     end else begin
       laser_trig <= laser_due;
