@@ -81,7 +81,7 @@ reason = "the SPI clock runs only during frames, so its frame logic is cleared a
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "u_core.dp_hold_q"]
-reason = "asynchronous assertion and synchronized release through a reset_sync in each domain; dp_hold_q is the soft reset and BIST hold from the core clock"
+reason = "asynchronous assertion and synchronized release through a reset_sync in each domain, and through the sync_2ff u_out_sync ahead of the output clock domain's delay chain; dp_hold_q is the soft reset and BIST hold from the core clock"
 
 [[crossing]]
 scheme = "synchroniser"
