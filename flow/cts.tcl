@@ -59,6 +59,7 @@ report_corners "Tree, before repair"
 # flops of their chains miss hold in shift mode, while in functional mode the
 # same paths fail setup only as crossings that can never be met from the pad.
 # Hold repair is let take that setup slack.
+hold_scan_enable_tree
 repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN -skip_pin_swap
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN -allow_setup_violations
 

@@ -67,3 +67,46 @@ proc write_stage {name} {
   write_db $::RESULTS_DIR/$name.odb
   write_def $::RESULTS_DIR/$name.def
 }
+
+# The scan enable tree is constant in every mode, so the timer checks no
+# fanout on it, and timing repair that removes its buffers can pile the loads
+# of several onto one. Its nets and buffers are held as placement built them.
+proc hold_scan_enable_tree {} {
+  set bterm [$::block findBTerm $::SCAN_ENABLE_PORT]
+  if {$bterm eq "NULL"} {
+    error "no port $::SCAN_ENABLE_PORT"
+  }
+  set level {}
+  foreach pin [[$bterm getNet] getITerms] {
+    set pad [$pin getInst]
+    if {[[$pad getMaster] isPad]} {
+      lappend level [[$pad findITerm p2c] getNet]
+    }
+  }
+  set nets 0
+  set buffers 0
+  while {$level ne {}} {
+    set next {}
+    foreach net $level {
+      $net setDoNotTouch 1
+      incr nets
+      foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} continue
+        set inst [$pin getInst]
+        if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+        $inst setDoNotTouch 1
+        incr buffers
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend next [$out getNet]
+          }
+        }
+      }
+    }
+    set level $next
+  }
+  if {$nets < 2} {
+    error "no scan enable tree found behind $::SCAN_ENABLE_PORT"
+  }
+  puts "Scan enable tree held: $nets nets, $buffers buffers and inverters"
+}

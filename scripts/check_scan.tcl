@@ -326,19 +326,26 @@ proc shift_value {net reset} {
   return $value
 }
 
+# A flop whose clear is tied off is never cleared, which shifting cannot upset
 set loose {}
+set unreset 0
 dict for {inst chains} $scan_flops {
   set clear [$inst findITerm RESET_B]
   if {$clear eq "NULL" || [$clear getNet] eq "NULL"} continue
-  if {[shift_value [$clear getNet] 0] ne "0" || [shift_value [$clear getNet] 1] ne "1"} {
+  set low [shift_value [$clear getNet] 0]
+  set high [shift_value [$clear getNet] 1]
+  if {$low eq "1" && $high eq "1"} {
+    incr unreset
+  } elseif {$low ne "0" || $high ne "1"} {
     lappend loose [plain_name $inst]
   }
 }
-check [expr {$loose eq {}}] "every scan flop cleared by rst_n alone in shift: [llength $loose] others [lrange $loose 0 4]"
+check [expr {$loose eq {}}] "every scan flop cleared by rst_n alone in shift, or never: $unreset never, [llength $loose] others [lrange $loose 0 4]"
 
 # Scan enable tree: buffered to the fanout limit, on every scan flop
 set level [list [pad_core_net $SCAN_ENABLE_PORT]]
 set widest 0
+set widest_net {}
 set enabled 0
 set depth 0
 while {$level ne {} && $depth < 200} {
@@ -347,20 +354,25 @@ while {$level ne {} && $depth < 200} {
     set loads 0
     foreach pin [$net getITerms] {
       if {![$pin isInputSignal]} continue
-      incr loads
       set inst [$pin getInst]
+      # An antenna diode loads the net but is no fanout
+      if {[[$inst getMaster] getName] eq $::ANTENNA_DIODE} continue
+      incr loads
       if {[polarity_of $inst] ne {}} {
         lappend next [output_net $inst]
       } elseif {[[$pin getMTerm] getName] eq "SCE" && [dict exists $scan_flops $inst]} {
         incr enabled
       }
     }
-    set widest [expr {max($widest, $loads)}]
+    if {$loads > $widest} {
+      set widest $loads
+      set widest_net [$net getName]
+    }
   }
   set level $next
   incr depth
 }
-check [expr {$widest <= $plan_enable_fanout}] "$SCAN_ENABLE_PORT tree of $depth levels, at most $widest loads a net (limit $plan_enable_fanout)"
+check [expr {$widest <= $plan_enable_fanout}] "$SCAN_ENABLE_PORT tree of $depth levels, at most $widest loads a net ($widest_net, limit $plan_enable_fanout)"
 check [expr {$enabled == [dict size $scan_flops]}] "$SCAN_ENABLE_PORT reaches $enabled of [dict size $scan_flops] scan flops"
 
 if {$failures} {
