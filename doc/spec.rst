@@ -407,7 +407,10 @@ A strip of rows about 60 um wide runs between each column and the west or east
 core edge. The west strip holds the event capture registers next to their pads and
 the east strip the output registers next to theirs. The FIFO is placed in the
 north-west corner of the core, and ``spi_slave``, ``ctrl_regs`` and ``mbist`` fill
-a band along the north edge. Both fused buffers are placed MX, pins up, side by
+a band along the north edge. The comparators of ``mbist``, which check each
+macro's capture word against the BIST pattern, are placed freely, where that word
+enters the spine, so only a fail bit per macro and the pattern bits reach the
+band. Both fused buffers are placed MX, pins up, side by
 side and 40 um apart at the bottom of the core under the spine. Together they are
 873 um wide, more than the spine, so the bank columns start above them, over a
 channel of 80 um. ``readout`` and ``shot_seq`` sit between the buffers and the
@@ -423,9 +426,14 @@ Power grid
 The six VDD and six VSS pads feed a core ring on TopMetal1 and TopMetal2. The rows
 take Metal1 followpins, strapped by TopMetal1 running vertically and TopMetal2
 horizontally. Over the banks, horizontal Metal5 straps cross the macros' Metal4
-supply pins (VDD!, VDDARRAY!, VSS!) and connect up to TopMetal1. Signals route on
-Metal1 to Metal5, and TopMetal1 and TopMetal2 carry only the grid and the pad
-connections.
+supply pins (VDD!, VDDARRAY!, VSS!) and connect up to TopMetal1. The followpins
+reach TopMetal1 through via stacks of two cuts, which leave the signals most of
+the vertical tracks of a strap's column. Signals route on Metal1 to Metal5, and
+TopMetal1 and TopMetal2 carry only the grid and the pad connections.
+
+Global routing holds back 60% of Metal2 and 50% of Metal3 over the rows for pin
+access, none in the halos and channels, and 15% of Metal4 and Metal5 everywhere.
+It must end with no overflow, and the flow stops if it does not.
 
 Clocking
 ========
@@ -820,7 +828,10 @@ RTL synthesizes to 412,005 um2 of cells, and the core height is rounded up to th
     (412,005 + 1,665,941) / 0.54 / 1,971.36 = 1,952.0 um, on the grid 1,954.26 um
 
 The core is thus 1,971.36 x 1,954.26 um (3,852,550 um2) at 53.9% utilization, in a
-die of 2,692 x 2,888 um (7,774,496 um2). Inside the ring the core could be 2,888 - 2 x (320 + 40) = 2,168 um
+die of 2,692 x 2,888 um (7,774,496 um2). This outline was frozen at RTL freeze
+with the core's lower left corner at (360.48, 468.72) um. The floorplan takes it as
+set and only reports the utilization that a later netlist gives, and the plan
+check fails on any other die or core. Inside the ring the core could be 2,888 - 2 x (320 + 40) = 2,168 um
 high, so the pads set the die height with 214 um to spare. At 54% that height
 holds 0.54 x 1.971 x 2.168 = 2.31 mm2 of instances, which leaves 0.64 mm2 for
 cells against the 0.41 mm2 that they take.

@@ -56,6 +56,10 @@ if {$banks < 6 || $banks > 10 || $buffers != 2} {
   error "expected 6 to 10 banks and 2 fused buffers, found $banks and $buffers"
 }
 
+# Outline from the netlist, the way it was derived at RTL freeze. It is only
+# reported: the floorplan takes the frozen outline, so a later netlist moves
+# neither the die nor the core.
+
 # Core width: two bank columns with halos, the spine between them, a strip
 # of rows at each edge
 set core_width [expr {2 * $EDGE_STRIP + 2 * $bank_width + 4 * $MACRO_HALO + $SPINE_WIDTH}]
@@ -90,11 +94,7 @@ set die_height [expr {ceil($die_height / $io_fill_min) * $io_fill_min}]
 set die_width [expr {$core_width + 2 * ($ring_depth + $CORE_MARGIN)}]
 set die_width [expr {ceil($die_width / $io_fill_min) * $io_fill_min}]
 
-# Core centred in the die, on the site and row grid
-set core_x [expr {round(($die_width - $core_width) / 2.0 / $site_width) * $site_width}]
-set core_y [expr {round(($die_height - $core_height) / 2.0 / $row_height) * $row_height}]
-
-puts "Floorplan derivation"
+puts "Floorplan derivation from this netlist"
 puts [format "  cell area after scan swap   %10.0f um2" $cell_area]
 puts [format "  macro area (%d banks, %d buffers) %10.0f um2" $banks $buffers $macro_area]
 puts [format "  core width  2 x %.0f + 2 x %.2f + 4 x %.0f + %.0f = %.2f um" \
@@ -103,17 +103,40 @@ puts [format "  core height at %d%%: (%.0f + %.0f) / %.2f / %.2f = %.1f um" \
   $CORE_UTILIZATION $cell_area $macro_area [expr {$CORE_UTILIZATION / 100.0}] $core_width $utilization_height]
 puts [format "  macro stack: %.2f + %.0f + %.2f (%d a column) + %.0f = %.1f um" \
   $buffer_height $BUFFER_CHANNEL $column_height $column_banks $NORTH_BAND_MIN $stack_height]
-puts [format "  core        %.2f x %.2f um, utilization %.1f%%" $core_width $core_height \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "  core        %.2f x %.2f um" $core_width $core_height]
 puts [format "  pad ring depth %.0f seal + %.0f bond pad + %.0f pad = %.0f um" \
   $IO_SEALRING_OFFSET $bondpad_size $pad_depth $ring_depth]
 puts [format "  die height  2 x (%.0f + %.0f + %.0f corner) + %d x %.0f + %d x 2 x %.0f = %.0f um" \
   $IO_SEALRING_OFFSET $bondpad_size $corner_size $west_pads $pad_width $west_supply $IO_SUPPLY_GAP $die_height]
 puts [format "  die width   %.2f + 2 x (%.0f + %.0f) = %.0f um" $core_width $ring_depth $CORE_MARGIN $die_width]
 
-initialize_floorplan -site $PLACE_SITE \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
+# Frozen outline. Its core must lie on the site and row grid, or the rows
+# would be snapped and the outline would move after all.
+lassign $DIE_AREA die_x0 die_y0 die_x1 die_y1
+lassign $CORE_AREA core_x0 core_y0 core_x1 core_y1
+set frozen_width [expr {$core_x1 - $core_x0}]
+set frozen_height [expr {$core_y1 - $core_y0}]
+foreach {value step} [list $core_x0 $site_width $frozen_width $site_width $core_y0 $row_height $frozen_height $row_height] {
+  if {abs($value / $step - round($value / $step)) > 1e-6} {
+    error "frozen core $CORE_AREA is off the site grid ($site_width x $row_height um)"
+  }
+}
+if {$frozen_height < $stack_height} {
+  error [format "the macro stack (%.1f um) does not fit the frozen core height (%.2f um)" $stack_height $frozen_height]
+}
+set frozen_utilization [expr {100.0 * ($cell_area + $macro_area) / ($frozen_width * $frozen_height)}]
+puts "Frozen outline"
+puts [format "  die         %.2f x %.2f um at (%.2f, %.2f)" \
+  [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] $die_x0 $die_y0]
+puts [format "  core        %.2f x %.2f um at (%.2f, %.2f)" $frozen_width $frozen_height $core_x0 $core_y0]
+puts [format "  utilization %.1f%% of the frozen core, against %d%%" $frozen_utilization $CORE_UTILIZATION]
+puts [format "  macro stack %.1f um, %.1f um below the core height" $stack_height [expr {$frozen_height - $stack_height}]]
+if {abs($core_width - $frozen_width) > 1e-6 || abs($core_height - $frozen_height) > 1e-6
+    || abs($die_width - ($die_x1 - $die_x0)) > 1e-6 || abs($die_height - ($die_y1 - $die_y0)) > 1e-6} {
+  puts "  this netlist alone would give a different outline, and the frozen one is kept"
+}
+
+initialize_floorplan -site $PLACE_SITE -die_area $DIE_AREA -core_area $CORE_AREA
 
 # Tracks
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {

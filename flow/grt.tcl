@@ -43,16 +43,63 @@ global_connect
 detailed_placement
 check_placement -verbose
 
-# Signals on Metal2 to Metal5, Metal1 for pin access only. The adjustments
-# leave Metal2 mostly to pin access and keep the detailed router's work down.
+# Signals on Metal2 to Metal5, Metal1 for pin access only
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 foreach {layer adjustment} $GRT_LAYER_ADJUSTMENTS {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Pin access: Metal2 and Metal3 are held back over the rows only. The halos
+# and channel mouths beside the macros hold no pin, and a reserve there took
+# the tracks that the buses need to pass the bank corners.
+set row_spans {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_spans [list [$box xMin] [$box xMax]] [list [$box yMin] [$box yMax]]
+}
+set row_areas {}
+dict for {span heights} $row_spans {
+  lassign $span x0 x1
+  set heights [lsort -integer -index 0 $heights]
+  lassign [lindex $heights 0] y0 y1
+  foreach height [lrange $heights 1 end] {
+    lassign $height bottom top
+    if {$bottom > $y1} {
+      lappend row_areas [list $x0 $y0 $x1 $y1]
+      set y0 $bottom
+    }
+    set y1 [expr {max($y1, $top)}]
+  }
+  lappend row_areas [list $x0 $y0 $x1 $y1]
+}
+foreach area $row_areas {
+  set area_um [lmap value $area {expr {double($value) / $dbu}}]
+  foreach {layer adjustment} $GRT_ROW_ADJUSTMENTS {
+    set_global_routing_region_adjustment $area_um -layer $layer -adjustment $adjustment
+  }
+}
+puts "Pin access reserve over [llength $row_areas] row areas: $GRT_ROW_ADJUSTMENTS"
+
+# The router accepts a route with overflow and only reports it, so its final
+# congestion table (printed with -verbose) is read back and any overflow
+# stops the stage
+proc check_overflow {log step} {
+  set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $log]
+  if {$totals eq {}} {
+    error "$step: no congestion table from the router"
+  }
+  set overflow [lindex $totals end]
+  if {$overflow > 0} {
+    error "$step ends with an overflow of $overflow tracks, see $::congestion_report"
+  }
+  puts "$step: no overflow"
+}
+
 set congestion_report $RESULTS_DIR/10_congestion.rpt
-global_route -congestion_iterations $GRT_CONGESTION_ITERATIONS -congestion_report_file $congestion_report \
-  -verbose
+file delete -force $congestion_report
+tee -variable route_log [list global_route -congestion_iterations $GRT_CONGESTION_ITERATIONS \
+  -congestion_report_file $congestion_report -verbose]
+check_overflow $route_log "Global routing"
 
 estimate_parasitics -global_routing
 report_corners "Global routes"
@@ -64,7 +111,8 @@ repair_design
 repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN -skip_pin_swap
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN -allow_setup_violations
 detailed_placement
-global_route -end_incremental -congestion_report_file $congestion_report
+tee -variable route_log [list global_route -end_incremental -congestion_report_file $congestion_report -verbose]
+check_overflow $route_log "Global routing after repair"
 estimate_parasitics -global_routing
 report_corners "Global routes, repaired"
 

@@ -37,7 +37,12 @@ add_pdn_stripe -grid core_grid -layer TopMetal1 -width $STRAP_WIDTH -pitch $STRA
   -offset $STRAP_OFFSET -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width $STRAP_WIDTH -pitch $STRAP_PITCH \
   -offset $STRAP_OFFSET -extend_to_core_ring
-add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+
+# The rails reach TopMetal1 through a via stack at every strap crossing. As
+# wide as the strap (five cuts), a stack took a third of the vertical tracks
+# of its gcell column, where the last overflow of global routing sat, so the
+# stacks keep to a few cuts.
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns $RAIL_VIA_CUTS
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
 # Macros: Metal5 straps across their upright Metal4 supply pins, tied up to TopMetal1

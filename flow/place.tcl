@@ -125,6 +125,7 @@ proc registers_behind {net} {
 # the pin, and the register its full cycle onward to the spine.
 set halo [expr {$MACRO_HALO * $dbu}]
 set pin_registers {}
+set macro_captures {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set facing_up [expr {[$inst getOrient] eq "MX"}]
@@ -133,10 +134,57 @@ foreach inst [$block getInsts] {
     foreach register [registers_behind [$pin getNet]] {
       place_at_pin $register [$pin getBBox] $facing_up
       lappend pin_registers $register
+      dict lappend macro_captures [$inst getName] $register
     }
   }
 }
 puts "Capture registers: [llength $pin_registers] at their macro pins"
+
+# BIST comparators: the mbist gates between one macro's capture registers and
+# its fail-map register. Bound to the north band, they drew all 384 capture
+# bits up the spine and the column edges, the most crowded vertical routing
+# of the core. They are placed freely instead, which puts each one where its
+# macro's capture word enters the spine on its way to the sort networks.
+proc comparator_gates {registers} {
+  set found {}
+  set nets {}
+  foreach register $registers {
+    foreach output [$register getITerms] {
+      if {[$output isOutputSignal]} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+  while {$nets ne {}} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} continue
+      foreach pin [$net getITerms] {
+        set inst [$pin getInst]
+        if {![$pin isInputSignal] || [is_register $inst] || $inst in $found} continue
+        if {![string match u_core/u_mbist/* [plain_name $inst]]} continue
+        lappend found $inst
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+set comparator_macros {}
+dict for {macro registers} $macro_captures {
+  foreach inst [comparator_gates $registers] {
+    dict lappend comparator_macros $inst $macro
+  }
+}
+set comparators [dict keys [dict filter $comparator_macros script {inst macros} {
+  expr {[llength $macros] == 1}
+}]]
+puts "BIST comparator gates out of the north band: [llength $comparators]"
 
 # Regions where timing alone does not follow the floorplan: the event
 # capture registers in the west strip with the FIFO in the north-west corner,
@@ -193,7 +241,7 @@ set output_registers [lsort -unique $output_registers]
 
 set units {north_west {} north_band {} south_east {}}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isCore] || $inst in $pin_registers} continue
+  if {![[$inst getMaster] isCore] || $inst in $pin_registers || $inst in $comparators} continue
   if {$inst in $event_registers || $inst in $output_registers} continue
   set name [plain_name $inst]
   if {[regexp {^u_core/u_ev_rx/} $name]} {

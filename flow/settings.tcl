@@ -22,9 +22,12 @@ set LIB_FILES [list \
 # Cells that repairs must not pick: pads, clock gates, probe cells
 set DONT_USE_CELLS {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
-# Floorplan
+# Floorplan: the outline frozen at RTL freeze for 54% utilization, in um and
+# with the core's origin
 set PLACE_SITE CoreSite
 set CORE_UTILIZATION 54
+set DIE_AREA {0 0 2692 2888}
+set CORE_AREA {360.48 468.72 2331.84 2422.98}
 set EDGE_STRIP 60
 set SPINE_WIDTH 400
 set NORTH_BAND_MIN 150
@@ -81,6 +84,7 @@ set FOLLOWPIN_WIDTH 0.44
 set STRAP_WIDTH 2.2
 set STRAP_PITCH 75.6
 set STRAP_OFFSET 13.6
+set RAIL_VIA_CUTS 2
 set MACRO_STRAP_WIDTH 3.0
 set MACRO_STRAP_PITCH 20.0
 set MACRO_STRAP_OFFSET 6.0
@@ -133,8 +137,10 @@ set SETUP_SLACK_MARGIN 0.0
 # beyond the flow's estimate, so the margin is 0.1 ns plus that
 set HOLD_SLACK_MARGIN 0.13
 
-# Global routing: capacity kept back on each layer, Metal2 mostly for pin access
-set GRT_LAYER_ADJUSTMENTS {Metal2 0.6 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Global routing: capacity kept back on each layer, and over the rows most of
+# Metal2 and half of Metal3 for pin access
+set GRT_LAYER_ADJUSTMENTS {Metal4 0.15 Metal5 0.15}
+set GRT_ROW_ADJUSTMENTS {Metal2 0.6 Metal3 0.5}
 set GRT_CONGESTION_ITERATIONS 100
 
 # Antenna repair, ahead of detailed routing

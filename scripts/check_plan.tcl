@@ -2,10 +2,13 @@
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
-# Figures of the plan. The core is sized on the netlist with its scan flops,
-# and placement repairs may add up to the growth allowance.
+# Figures of the plan. The core was sized on the netlist with its scan flops,
+# and placement repairs may add up to the growth allowance. The outline (um,
+# origin included) was frozen at RTL freeze.
 set plan_utilization 54.0
 set plan_utilization_growth 6.0
+set plan_die {0 0 2692 2888}
+set plan_core {360.48 468.72 2331.84 2422.98}
 set plan_halo 20.0
 set plan_edge_strip 60.0
 set plan_spine {300.0 400.0}
@@ -57,6 +60,23 @@ check [expr {$low >= 0 && $high == [llength $plan_signal_layers] - 1}] \
   "signal layers $MIN_ROUTING_LAYER to $MAX_ROUTING_LAYER"
 check [expr {$SCAN_CHAINS == $plan_scan_chains}] "$SCAN_CHAINS scan chains"
 
+# Frozen outline, in the settings and in the layout
+proc same_box {box plan} {
+  foreach value $box planned $plan {
+    if {abs($value - $planned) > 0.0005} {
+      return 0
+    }
+  }
+  return 1
+}
+proc box_um {box} {
+  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+check [same_box $DIE_AREA $plan_die] "die setting $DIE_AREA, frozen $plan_die"
+check [same_box $CORE_AREA $plan_core] "core setting $CORE_AREA, frozen $plan_core"
+check [same_box [box_um $die] $plan_die] "die [box_um $die], frozen $plan_die"
+check [same_box [box_um $core] $plan_core] "core [box_um $core], frozen $plan_core"
+
 # Die and utilization
 check [expr {[$die dy] > [$die dx]}] [format "die %.0f x %.0f um, taller than wide" [um [$die dx]] [um [$die dy]]]
 set cell_area 0.0
@@ -68,7 +88,8 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $cell_area / ([um [$core dx]] * [um [$core dy]])}]
 check [expr {$utilization >= $plan_utilization - 1.0 && $utilization <= $plan_utilization + $plan_utilization_growth}] \
-  [format "placed utilization %.1f%%" $utilization]
+  [format "utilization %.1f%% against the plan's %.0f%%, at most %.0f%% with repairs" \
+  $utilization $plan_utilization [expr {$plan_utilization + $plan_utilization_growth}]]
 
 # Pads by side
 set die_x [expr {([$die xMin] + [$die xMax]) / 2}]
