@@ -40,16 +40,33 @@ proc missed_endpoints {kind margin} {
 # Pins that break a slew, capacitance or fanout limit in any scene. The
 # output pads drive the 10 pF board load, beyond their Liberty limits and
 # inside their delay tables, which no repair can change, so pins of pads and
-# ports are left to the sign-off command's own rule for them.
+# ports are left to the sign-off command's own rule for them. Antenna diodes
+# load a net but are no fanout, as sign-off counts it, so a fanout over the
+# limit only by diodes is no violation.
+proc fanout_without_diodes {pin} {
+  set loads 0
+  foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+    set master [[sta::sta_to_db_inst [get_cells -of_objects $load]] getMaster]
+    if {[$master getName] ne $::ANTENNA_DIODE} {
+      incr loads
+    }
+  }
+  return $loads
+}
 proc limit_violations {} {
   set pins {}
   foreach {scene corner} $::scene_corners {
     tee -variable text -quiet [list report_check_types -violators -max_slew -max_capacitance \
       -max_fanout -no_line_splits -scenes $scene]
+    set section {}
     foreach line [split $text \n] {
+      if {[regexp {^max (slew|fanout|capacitance)$} [string trim $line] -> section]} continue
       if {![string match *VIOLATED* $line]} continue
-      if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} $line -> name]} {
+      if {![regexp {^(\S+)\s+(\S+)\s+\S+\s+\S+\s+\(VIOLATED\)$} $line -> name limit]} {
         error "unread line in the limit report: $line"
+      }
+      if {$section eq {}} {
+        error "limit report line outside a section: $line"
       }
       set pin [get_pins -quiet $name]
       if {$pin eq {}} {
@@ -60,6 +77,7 @@ proc limit_violations {} {
       }
       set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       if {[$inst getMaster] ne "NULL" && [[$inst getMaster] isPad]} continue
+      if {$section eq "fanout" && [fanout_without_diodes $pin] <= $limit} continue
       dict set pins $name 1
     }
   }
