@@ -9,6 +9,15 @@ module shingle_tb;
   localparam int SWEEP_CYCLES = 512;
   localparam int PASS_READS = 512;
   localparam int RESET_REACH = 12;
+  localparam real LAUNCH_SETTLE = 0.1;
+  // Bounds of the interface for rst_n, in clk rising edges counted from the first one after rst_n changes
+  localparam int OUT_CLK_LAST_RISE_MIN = 2;
+  localparam int OUT_CLK_LAST_RISE_MAX = 4;
+  localparam int OUT_CLK_FIRST_RISE_MIN = 6;
+  localparam int OUT_CLK_FIRST_RISE_MAX = 7;
+  localparam int SOFT_RESET_CUT_CYCLES = 9;
+  // The ev_clk domain leaves reset through two synchronizer stages, so the third ev_clk edge takes the first transfer
+  localparam int EV_RESET_EDGES = 2;
   localparam int MAX_REPORTS = 40;
   localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
 
@@ -140,6 +149,7 @@ module shingle_tb;
   real pulses_allowed_until = 0.0;
   longint out_tick = 0;
   real last_tick_time = 0.0;
+  real previous_tick_time = 0.0;
   bit tick_time_valid = 1'b0;
   int shot_count = 0;
   bit shot_previous = 1'b0;
@@ -166,6 +176,7 @@ module shingle_tb;
   longint px_first_shot_cycle = 0;
   longint px_last_shot_cycle = 0;
   longint px_window_end = NEVER;
+  longint previous_pass_end = 0;
   bit px_overflow_expected = 1'b0;
   int pixel_number_next = 0;
   int pixels_opened = 0;
@@ -193,6 +204,8 @@ module shingle_tb;
   int frames_aborted = 0;
   longint frame_start_cycle = 0;
   longint frame_stop_cycle = 0;
+  real frame_stop_launch = 0.0;
+  int prompt_frames = 0;
   int valid_faults = 0;
 
   // Counters as the chip must hold them
@@ -213,7 +226,7 @@ module shingle_tb;
   longint fuse_traffic_from = 0;
   longint fuse_traffic_to = 0;
   bit log_traffic = 1'b0;
-  longint logged_cycle[$];
+  real logged_time[$];
   int logged_events[$];
 
   // Scene of the pixels to come, in true bins of the sensor
@@ -242,6 +255,7 @@ module shingle_tb;
   longint run_commit_cycle = 0;
   longint snapshot_events = 0;
   longint release_cycle = 0;
+  real release_time = 0.0;
   int release_shots = 0;
   int aborted_before = 0;
   longint bist_end = 0;
@@ -358,8 +372,31 @@ module shingle_tb;
     if (scene_random_returns) draw_returns();
   endfunction
 
+  // The fuse pass of a pixel from its last shot. The request of a shot is held for two core cycles and the first out_clk
+  // rise that samples it raises shot_start, 1 or 2 cycles after the request starts. With an odd SHOT_PERIOD the interval
+  // from the shot before tells which: SHOT_PERIOD + 1 after a rise 1 cycle behind its request means this rise is 2
+  // cycles behind. Reads start DRAIN + 11 cycles after the request of the last shot, and the pass takes FUSE_PASS_CYCLES
+  // from its first read through its peak_done cycle.
+  //
+  // A zero-delay simulation may let the out_clk registers take the request at the core edge that raises it, and then
+  // every pass starts one cycle later than this count says. The power window therefore starts one cycle late and keeps
+  // the 518 cycles that lie inside the pass either way.
+  localparam int FUSE_PASS_CYCLES = 519;
+  real pass_from[int];
+  real pass_to[int];
+
+  function automatic void time_pass(longint spacing);
+    int lag;
+    int drain = (px.settings.drain == 0) ? 1 : px.settings.drain;
+    if (px.settings.shot_period % 2 == 0) return;
+    lag = (spacing == px.settings.shot_period + 1) ? 2 : 1;
+    pass_from[px.number] = previous_tick_time + real'(drain + 11 - lag) * core_period;
+    pass_to[px.number] = pass_from[px.number] + real'(FUSE_PASS_CYCLES) * core_period;
+  endfunction
+
   function automatic void pixel_shot(int tag);
     int index;
+    longint spacing = 0;
     if (!pixel_open) open_pixel();
     index = px_shots_seen;
     if (index >= px.settings.shots) begin
@@ -367,11 +404,14 @@ module shingle_tb;
       return;
     end
     if (index > 0) begin
-      longint spacing = 2 * (out_tick - px_last_shot_tick);
+      spacing = 2 * (out_tick - px_last_shot_tick);
       if (spacing < px.settings.shot_period - 1 || spacing > px.settings.shot_period + 1)
         fail($sformatf("pixel %0d shot %0d: %0d core cycles after the one before, SHOT_PERIOD is %0d", px.number, index, spacing,
                        px.settings.shot_period));
     end else begin
+      if (cycle < previous_pass_end)
+        fail($sformatf("pixel %0d: first shot %0d core cycles before the pixel before can have ended its fuse pass", px.number,
+                       previous_pass_end - cycle));
       first_shot_cycle[px.number] = cycle;
       px_first_shot_cycle = cycle;
     end
@@ -381,7 +421,10 @@ module shingle_tb;
     px_last_shot_tick = out_tick;
     px_last_shot_cycle = cycle;
     px_shots_seen++;
-    if (px_shots_seen == px.settings.shots) px_window_end = cycle + px.settings.drain - WINDOW_MARGIN;
+    if (px_shots_seen == px.settings.shots) begin
+      px_window_end = cycle + px.settings.drain - WINDOW_MARGIN;
+      if (index > 0) time_pass(spacing);
+    end
   endfunction
 
   function automatic void pixel_trigger(int delay);
@@ -441,6 +484,7 @@ module shingle_tb;
     end
     if (px.settings.shots >= groups) dither_sets.push_back(dither_code);
     pass_earliest[px.number] = px_last_shot_cycle + px.settings.drain + SWEEP_CYCLES;
+    previous_pass_end = px_last_shot_cycle + px.settings.drain + FUSE_PASS_CYCLES;
     pass_latest[px.number] = px_last_shot_cycle + px.settings.drain + 560;
     px.held = predict_held(px.number);
     px.overflow = px_overflow_expected;
@@ -475,6 +519,9 @@ module shingle_tb;
     pixel_number_next = 0;
     px_overflow_expected = 1'b0;
     fuse_traffic_to = 0;
+    pass_from.delete();
+    pass_to.delete();
+    previous_pass_end = 0;
   endfunction
 
   // ---------------------------------------------------------------------------------------------
@@ -490,6 +537,7 @@ module shingle_tb;
       if (period < 2.0 * core_period - 0.01 || period > 2.0 * core_period + 0.01)
         fail($sformatf("out_clk period %0.3f ns, twice the core clock is %0.3f ns", period, 2.0 * core_period));
     end
+    previous_tick_time = last_tick_time;
     last_tick_time = $realtime;
     tick_time_valid = 1'b1;
   endfunction
@@ -536,6 +584,7 @@ module shingle_tb;
     frame_active = 1'b0;
     frame_seen = 1'b1;
     frame_stop_cycle = cycle;
+    frame_stop_launch = previous_tick_time;
     if (frame_words != FRAME_WORDS) begin
       if (frame_abort_allowed) frames_aborted++;
       else fail($sformatf("frame of %0d words, %0d expected", frame_words, FRAME_WORDS));
@@ -547,6 +596,16 @@ module shingle_tb;
     if (first_shot_cycle.exists(frame_model.number + 2) && first_shot_cycle[frame_model.number + 2] < cycle - 4)
       fail($sformatf("pixel %0d started before the buffer of pixel %0d was free", frame_model.number + 2, frame_model.number));
     if (frame_mismatches > 6) fail($sformatf("pixel %0d: %0d frame words differ in all", frame_model.number, frame_mismatches));
+  endfunction
+
+  // With the bus idle at the end of a timed pass, the first word leaves 5 to 6 core cycles after it
+  function automatic void check_frame_start(int number);
+    real delay;
+    if (!pass_to.exists(number) || (frame_seen && frame_stop_launch > pass_to[number] - 4.0 * core_period)) return;
+    delay = (previous_tick_time - pass_to[number]) / core_period;
+    prompt_frames++;
+    if (delay < 4.99 || delay > 6.01)
+      fail($sformatf("pixel %0d: first frame word %0.2f core cycles after the end of the pass timed from its last shot", number, delay));
   endfunction
 
   function automatic void receive_word(logic frame, logic valid, logic [15:0] data);
@@ -566,6 +625,7 @@ module shingle_tb;
           frame_model = null;
         end else begin
           frame_model = expected_frames.pop_front();
+          check_frame_start(frame_model.number);
         end
       end
       if (frame_model != null && frame_words < FRAME_WORDS && int'(data) != frame_model.frame[frame_words]) begin
@@ -583,6 +643,10 @@ module shingle_tb;
     end
   endfunction
 
+  // Set where no frame may be on the bus: after rst_n until RUN, and while the soft reset holds the datapath
+  bit frame_bus_quiet = 1'b0;
+  int quiet_faults = 0;
+
   always @(east) begin
     if (monitor_on) begin
       out_tick++;
@@ -590,7 +654,74 @@ module shingle_tb;
       watch_shots(east.shot_start, east.laser_trig);
       receive_word(east.out_frame, east.out_valid, east.out_data);
     end
+    if (frame_bus_quiet && {east.out_frame, east.out_valid, east.out_data} !== '0) begin
+      quiet_faults++;
+      if (quiet_faults <= 4)
+        fail($sformatf("out_frame %b, out_valid %b, out_data 0x%04h where no frame may run", east.out_frame, east.out_valid,
+                       east.out_data));
+    end
   end
+
+  // Every east output changes only just after an out_clk rising edge, around every reset too. The value just after each
+  // rise is kept, and the value held before every clk edge must equal it. In test mode the low data bits carry the scan
+  // chains and rst_n clears the pad registers directly, so the check rests from a test_mode change to the next rise.
+  wire [19:0] east_pins = {out_valid, out_frame, out_data, shot_start, laser_trig};
+  logic [19:0] east_launch = '0;
+  real east_launch_time = 0.0;
+  bit east_enabled = 1'b0;
+  bit east_armed = 1'b0;
+  int east_faults = 0;
+
+  clocking core_rise @(posedge clk);
+    input east_pins, out_frame;
+  endclocking
+
+  clocking core_fall @(negedge clk);
+    input east_pins, out_frame;
+  endclocking
+
+  always @(posedge out_clk) begin
+    #(LAUNCH_SETTLE);
+    east_launch = east_pins;
+    east_launch_time = $realtime - LAUNCH_SETTLE;
+    east_armed = east_enabled && !test_mode;
+  end
+
+  always @(posedge test_mode or negedge test_mode) east_armed = 1'b0;
+
+  function automatic void check_east(logic [19:0] seen);
+    if (!east_armed || seen === east_launch) return;
+    east_faults++;
+    if (east_faults <= 4)
+      fail($sformatf("east outputs {out_valid, out_frame, out_data, shot_start, laser_trig} launched as 0x%05h at the out_clk rise at %0.3f ns, 0x%05h before this clk edge",
+                     east_launch, east_launch_time, seen));
+    east_launch = seen;
+  endfunction
+
+  always @(core_rise) check_east(core_rise.east_pins);
+  always @(core_fall) check_east(core_fall.east_pins);
+
+  // Sign-off power window: the fuse pass of one chosen pixel, during which a frame must stream throughout
+  int power_pixel = -1;
+  int power_samples = 0;
+  int power_faults = 0;
+
+  function automatic real power_from();
+    return pass_from[power_pixel] + core_period;
+  endfunction
+
+  function automatic void check_power_window(logic frame);
+    if (power_pixel < 0 || !pass_to.exists(power_pixel)) return;
+    if ($realtime <= power_from() || $realtime > pass_to[power_pixel] + 0.001) return;
+    power_samples++;
+    if (frame !== 1'b1) begin
+      power_faults++;
+      if (power_faults <= 4) fail($sformatf("out_frame %b in the fuse pass of pixel %0d", frame, power_pixel));
+    end
+  endfunction
+
+  always @(core_rise) check_power_window(core_rise.out_frame);
+  always @(core_fall) check_power_window(core_fall.out_frame);
 
   // out_clk follows clk edge for edge in test mode
   bit test_clock_watch = 1'b0;
@@ -614,9 +745,10 @@ module shingle_tb;
   // ---------------------------------------------------------------------------------------------
   // West bus: one transfer every ev_clk period, data changing 3 ns after the rising edge
 
+  // Each transfer is logged with the ev_clk edge that samples it
   function automatic void log_transfer(int events);
     if (!log_traffic) return;
-    logged_cycle.push_back(cycle);
+    logged_time.push_back($realtime - EVENT_DATA_DELAY + event_period);
     logged_events.push_back(events);
   endfunction
 
@@ -703,9 +835,9 @@ module shingle_tb;
     if (!test_mode) drive_transfer();
   end
 
-  function automatic int logged_events_from(longint from_cycle);
+  function automatic int logged_events_from(real from_time);
     int total = 0;
-    foreach (logged_cycle[i]) if (logged_cycle[i] >= from_cycle) total += logged_events[i];
+    foreach (logged_time[i]) if (logged_time[i] >= from_time) total += logged_events[i];
     return total;
   endfunction
 
@@ -752,6 +884,7 @@ module shingle_tb;
     if (address == REG_CTRL) begin
       if ((data & CTRL_RUN) != 0 && ((control & CTRL_RUN) == 0 || (control & CTRL_SOFT_RESET) != 0)) run_commit_cycle = spi_commit_cycle;
       control = data & (CTRL_RUN | CTRL_SOFT_RESET);
+      if (control == CTRL_RUN) frame_bus_quiet = 1'b0;
     end
   endtask
 
@@ -845,28 +978,93 @@ module shingle_tb;
     zero_expected_counters();
     registers.set_defaults();
     control = 0;
+    frame_bus_quiet = 1'b0;
   endfunction
 
-  // rst_n low for a while; the bench's shot count restarts with the chip's
-  task automatic pulse_reset(real low_ns);
+  // Clock edges and out_clk rises, for the reset bounds
+  int out_clk_rises = 0;
+  real clk_edge_time = 0.0;
+
+  always @(posedge out_clk) out_clk_rises++;
+  always @(posedge clk or negedge clk) clk_edge_time = $realtime;
+
+  real ev_release_delay = 5.0;
+
+  function automatic bit near_clk_edge(real after, real margin);
+    real half = core_period / 2.0;
+    real phase = $realtime - clk_edge_time + after;
+    phase = phase - $floor(phase / half) * half;
+    return phase < margin || phase > half - margin;
+  endfunction
+
+  // rst_n low for at least low_ns, from a quarter clk period after a rising edge. Edges are counted from the first clk
+  // rise after rst_n changes, as the interface does. The release comes a quarter period after a clk rise, or with
+  // release_on_ev_clk 5 or 7 ns after an ev_clk rise, whichever is further from a clk edge, which fixes the ev_clk edges
+  // that follow it. The bench's shot count restarts with the chip's.
+  task automatic pulse_reset(real low_ns, bit release_on_ev_clk = 1'b0);
+    real fallen;
+    int edge_number = 0;
+    int last_rise = 0;
+    int rises = 0;
+    int rises_seen;
+    logic [19:0] launched;
+
+    // Entry: the last out_clk rises end the pulses and the frame, then out_clk stops low
+    @(posedge clk);
+    #(core_period / 4.0);
+    launched = east_pins;
+    rises_seen = out_clk_rises;
     rst_n = 1'b0;
+    fallen = $realtime;
     reset_bench_state();
     #1;
-    if (out_frame !== 1'b0 || out_valid !== 1'b0 || shot_start !== 1'b0 || laser_trig !== 1'b0 || spi_miso !== 1'b0 ||
-        out_data !== 16'h0000)
-      fail("an output is not 0 while rst_n is low");
-    #(low_ns - 2.0);
-    if (out_clk !== 1'b0) fail("out_clk not low while rst_n is low");
-    #1;
+    if (spi_miso !== 1'b0) fail("spi_miso not 0 while rst_n is low");
+    while (edge_number < 8 || $realtime < fallen + low_ns) begin
+      @(posedge clk);
+      edge_number++;
+      #(LAUNCH_SETTLE);
+      if (out_clk_rises != rises_seen) begin
+        rises_seen = out_clk_rises;
+        rises++;
+        last_rise = edge_number;
+        if (edge_number > OUT_CLK_LAST_RISE_MAX) fail($sformatf("out_clk rose at clk edge %0d after rst_n fell", edge_number));
+        if (rises > 1 && ((east_pins[1] & ~launched[1]) || (east_pins[0] & ~launched[0])))
+          fail($sformatf("shot_start %b laser_trig %b began at out_clk rise %0d after rst_n fell", east_pins[1], east_pins[0], rises));
+        launched = east_pins;
+      end
+      if (edge_number > OUT_CLK_LAST_RISE_MAX && (out_clk !== 1'b0 || east_pins !== '0))
+        fail($sformatf("out_clk %b and east outputs 0x%05h at clk edge %0d after rst_n fell", out_clk, east_pins, edge_number));
+    end
+    if (last_rise < OUT_CLK_LAST_RISE_MIN)
+      fail($sformatf("last out_clk rise at clk edge %0d after rst_n fell, %0d to %0d expected", last_rise, OUT_CLK_LAST_RISE_MIN,
+                     OUT_CLK_LAST_RISE_MAX));
+    if (launched !== '0) fail($sformatf("east outputs 0x%05h from the last out_clk rise after rst_n fell", launched));
+
+    // Release, then out_clk starts at a fixed clk edge and the bus stays quiet until RUN
+    if (release_on_ev_clk) begin
+      @(posedge ev_clk);
+      ev_release_delay = near_clk_edge(5.0, 1.0) ? 7.0 : 5.0;
+      #(ev_release_delay);
+    end else begin
+      @(posedge clk);
+      #(core_period / 4.0);
+    end
     rst_n = 1'b1;
     monitor_on = 1'b1;
     tracking = 1'b1;
+    frame_bus_quiet = 1'b1;
     fork
       begin
-        real released = $realtime;
-        @(posedge out_clk);
-        if ($realtime - released > 4.0 * core_period)
-          fail($sformatf("out_clk started %0.1f ns after rst_n rose", $realtime - released));
+        int rises_before = out_clk_rises;
+        int release_edge = 0;
+        while (out_clk_rises == rises_before && release_edge < 3 * OUT_CLK_FIRST_RISE_MAX) begin
+          @(posedge clk);
+          release_edge++;
+          #(LAUNCH_SETTLE);
+        end
+        if (release_edge < OUT_CLK_FIRST_RISE_MIN || release_edge > OUT_CLK_FIRST_RISE_MAX)
+          fail($sformatf("out_clk first rose at clk edge %0d after rst_n rose, %0d to %0d expected", release_edge,
+                         OUT_CLK_FIRST_RISE_MIN, OUT_CLK_FIRST_RISE_MAX));
       end
     join_none
   endtask
@@ -983,6 +1181,10 @@ module shingle_tb;
     abandon_pixels();
     wait_cycles(4);
     if (frame_active) fail($sformatf("%s: frame still running %0d core cycles after the soft reset", what, 2 * RESET_REACH));
+    if (frames_aborted != aborted_before && frame_stop_launch > spi_commit_time + SOFT_RESET_CUT_CYCLES * core_period + 0.01)
+      fail($sformatf("%s: frame cut at the out_clk rise %0.1f core cycles after edge 32 of the soft reset write", what,
+                     (frame_stop_launch - spi_commit_time) / core_period));
+    frame_bus_quiet = 1'b1;
   endtask
 
   // Release the soft reset and check that the sweep holds the first shot back
@@ -990,6 +1192,7 @@ module shingle_tb;
     int status;
     reg_write(REG_CTRL, control);
     release_cycle = spi_commit_cycle;
+    release_time = spi_commit_time;
     release_shots = shots_seen_total;
     tracking = 1'b1;
     frame_abort_allowed = 1'b0;
@@ -1018,7 +1221,10 @@ module shingle_tb;
     real rate;
     int distinct = 0;
     start_up();
-    configure(16, 104, 96);
+
+    // Each pixel is shorter than a frame, so from pixel 1 on every pass runs while the frame before it streams. The odd
+    // SHOT_PERIOD lets the bench time each pass from its last shot.
+    configure(16, 77, 96);
     clear_scene();
     scene_random_returns = 1'b1;
     noise_weight = 50;
@@ -1026,7 +1232,13 @@ module shingle_tb;
     clear_counters();
     full_rate_transfers = 0;
     pixel_transfers = 0;
+    power_pixel = 6;
     run_pixels(12, "workload");
+    if (!pass_to.exists(power_pixel) || power_samples < 2 * (FUSE_PASS_CYCLES - 1))
+      fail($sformatf("fuse pass of pixel %0d not timed, or out_frame sampled only %0d times in it", power_pixel, power_samples));
+    if (prompt_frames == 0) fail("bench: no frame started on an idle bus, so the pass timing went unchecked");
+    $display("FIGURE power_window_start_ns %0d", int'($ceil(power_from())));
+    $display("FIGURE power_window_end_ns %0d", int'($floor(pass_to[power_pixel])));
     if (full_rate_transfers != pixel_transfers) fail("a workload transfer did not carry two codes");
     read_events(events);
     if (events != 2 * longint'(full_rate_transfers))
@@ -1264,6 +1476,38 @@ module shingle_tb;
     expect_peaks("MIN_SEP 0 after writes during the pass before", 800, 9, 804, 9, 802, 8);
     if (px.fused[850] != 5) fail($sformatf("model: bin 850 fused to %0d at rank %0d", px.fused[850], px.settings.rank));
     check_counters("after the rank pixels");
+    shots_written_in_draw();
+  endtask
+
+  // A SHOTS write that lands in the dither draw acts from the next pixel. The clear sweep after a soft reset release
+  // fixes the pixel start about 522 core cycles after edge 32 of the release, and the draw takes at least GROUPS cycles,
+  // so the write is aimed to land a few cycles into it. It lands within 6 cycles of its edge 32, and the first shot is
+  // sampled at least 6 cycles after the draw ends.
+  localparam int SHOTS_AIM = 525;
+
+  task automatic shots_written_in_draw();
+    localparam int OLD_SHOTS = 12;
+    localparam int NEW_SHOTS = 21;
+    int ignored;
+    real wait_ns;
+    configure(OLD_SHOTS, 80, 64);
+    clear_scene();
+    noise_weight = 20;
+    reg_write(REG_CTRL, CTRL_SOFT_RESET);
+    abandon_pixels();
+    soft_reset_release(CTRL_RUN, "SHOTS written in the draw");
+    wait_ns = release_time + real'(SHOTS_AIM) * core_period - 31.5 * spi_period - $realtime;
+    if (wait_ns < 0.0) fail("bench: SHOTS write aimed too late");
+    else #(wait_ns);
+    spi_frame(REG_SHOTS, NEW_SHOTS, ignored);
+    wait_shots(1, "SHOTS written in the draw");
+    if (first_shot_cycle[px.number] < spi_commit_cycle + 14) fail("bench: SHOTS write may have landed after the dither draw");
+    registers.write(REG_SHOTS, NEW_SHOTS);
+    wait_pixels_opened(pixels_opened + 1, "pixel after SHOTS written in the draw");
+    reg_write(REG_CTRL, 0);
+    wait_until_idle("SHOTS written in the draw");
+    if (px.settings.shots != NEW_SHOTS) fail("bench: second pixel did not take the new SHOTS");
+    check_counters("after SHOTS written in the draw");
   endtask
 
   task automatic test_resets();
@@ -1271,6 +1515,8 @@ module shingle_tb;
     longint events_low;
     longint events_high;
     longint released;
+    real first_taken;
+    real last_ignored;
     int value;
     int status;
     start_up();
@@ -1281,18 +1527,20 @@ module shingle_tb;
     interference_weight = 10;
     clear_counters();
 
-    // rst_n alone, in mid-accumulation with the frame before streaming
+    // rst_n alone, in mid-accumulation with the frame before streaming. The release comes a few ns after an ev_clk rise,
+    // so the transfers sampled at the next EV_RESET_EDGES ev_clk rises are ignored and every later one counts in
+    // DROP_IDLE. An SPI frame starts at once.
     reg_write(REG_CTRL, CTRL_RUN);
     wait_pixels_opened(2, "before rst_n");
     wait_shots(6, "before rst_n");
     if (!frame_active) fail("bench: no frame streaming when rst_n falls");
     reset_traffic = 1'b1;
     log_traffic = 1'b1;
-    logged_cycle.delete();
+    logged_time.delete();
     logged_events.delete();
-    pulse_reset(300.0);
+    pulse_reset(300.0, 1'b1);
     released = cycle;
-    // First access in the first SPI cycle after rst_n: a write, then read back
+    first_taken = $realtime - ev_release_delay + (EV_RESET_EDGES + 1) * event_period;
     reg_write(REG_MIN_SEP, 5);
     expect_register(REG_MIN_SEP, 5, "first write after rst_n");
     read_status(status);
@@ -1309,9 +1557,11 @@ module shingle_tb;
     log_traffic = 1'b0;
     wait_cycles(100);
     reg_read(REG_DROP_IDLE, value);
-    if (value > logged_events_from(released - 2) || value < logged_events_from(released + 24))
-      fail($sformatf("DROP_IDLE %0d after rst_n, transfers after the release carry %0d to %0d events", value,
-                     logged_events_from(released + 24), logged_events_from(released - 2)));
+    if (value != logged_events_from(first_taken - event_period / 2.0))
+      fail($sformatf("DROP_IDLE %0d after rst_n, the transfers from ev_clk edge %0d after the release carry %0d events", value,
+                     EV_RESET_EDGES + 1, logged_events_from(first_taken - event_period / 2.0)));
+    if (logged_events_from(first_taken - 2.5 * event_period) == logged_events_from(first_taken - event_period / 2.0))
+      fail("bench: no transfer at the ev_clk edges in reset after rst_n");
     expected_drop_idle = value;
     check_counters("after rst_n");
     configure(16, 96, 80);
@@ -1337,20 +1587,22 @@ module shingle_tb;
     expect_register(REG_PIXEL_NUMBER, 0, "PIXEL_NUMBER during the soft reset");
     check_counters("during the soft reset with the bus busy");
     log_traffic = 1'b1;
-    logged_cycle.delete();
+    logged_time.delete();
     logged_events.delete();
     soft_reset_release(CTRL_RUN, "soft reset");
-    released = release_cycle;
+    last_ignored = release_time;
+    first_taken = release_time + 7 * core_period + (EV_RESET_EDGES + 1) * event_period;
     reg_write(REG_CTRL, 0);
     wait_cycles(SWEEP_CYCLES);
     reset_traffic = 1'b0;
     log_traffic = 1'b0;
     wait_cycles(40);
     reg_read(REG_DROP_IDLE, value);
-    if (value - expected_drop_idle > logged_events_from(released - 2) ||
-        value - expected_drop_idle < logged_events_from(released + 24))
+    // Transfers before edge 32 of the release are ignored, and those after the write, the hold register and the ev_clk
+    // domain's synchronizer are all taken
+    if (value - expected_drop_idle > logged_events_from(last_ignored) || value - expected_drop_idle < logged_events_from(first_taken))
       fail($sformatf("DROP_IDLE rose by %0d after the soft reset, transfers after the release carry %0d to %0d events",
-                     value - expected_drop_idle, logged_events_from(released + 24), logged_events_from(released - 2)));
+                     value - expected_drop_idle, logged_events_from(first_taken), logged_events_from(last_ignored)));
     expected_drop_idle = value;
     run_pixels(2, "after the soft reset");
     check_counters("after the soft reset");
@@ -1395,15 +1647,18 @@ module shingle_tb;
     for (int step = 0; step < 16; step++) begin
       longint target;
       real wait_ns;
+      // The second pixel runs while the frame of the first streams. Aim the commit of the soft reset at one of its shot
+      // starts, stepping by one core cycle and a half, so the frame is cut at both phases of out_clk.
       reg_write(REG_CTRL, CTRL_RUN);
+      wait_pixels_opened(pixels_opened + 2, "second pixel before the soft reset");
       wait_shots(3, "shots before the soft reset");
-      // Aim the commit of the soft reset at a shot start, stepping by one core cycle and a half
       target = px_last_shot_cycle + 4 * 64;
       wait_ns = real'(target - cycle - 15 + step) * core_period + ((step % 2) ? core_period / 2.0 : 0.0) - 0.5 * spi_period
                 - 31.0 * spi_period;
       if (wait_ns < 0) fail("bench: soft reset aimed too late");
       else #(wait_ns);
       soft_reset_in_traffic($sformatf("soft reset %0d", step), events_low, events_high);
+      if (frames_aborted == aborted_before) fail($sformatf("bench: no frame streaming at soft reset %0d", step));
       wait_cycles(40);
       if (last_shot_cycle_any >= target - 2) fired++;
       lowest = (step == 0 || spi_commit_cycle - target < lowest) ? int'(spi_commit_cycle - target) : lowest;
@@ -1420,19 +1675,14 @@ module shingle_tb;
     check_counters("after the soft reset sweep");
   endtask
 
-  // Capture mode (test_mode 1, scan_en 0) runs every domain from clk through the clock muxes, and rst_n reaches
-  // every reset with the synchronizers bypassed, so one SPI write and a few transfers clocked by clk must land.
-  // Whether spi_cs_n resets the frame logic in test mode is left open, so it stays low across the frame. Only
-  // rst_n resets the registers, so the written value is still there back in functional mode.
-  task automatic test_mode_access();
-    localparam real TEST_PERIOD = 40.0;
-    localparam int TEST_SHOTS = 'hA5C3;
-    localparam int TEST_TRANSFERS = 5;
-    real functional_period = core_period;
-    logic [31:0] shift = {8'(REG_SHOTS), 8'h00, 16'(TEST_SHOTS)};
-    longint watch_from;
+  // Test mode with scan_en 0 and the test clock, entered with spi_cs_n high, the event bus idle and rst_n low, all changed
+  // in the low phase of clk. Every domain then runs on clk, and rst_n drives every reset.
+  localparam real TEST_PERIOD = 40.0;
+  real functional_period = 8.695;
+  bit sclk_running = 1'b0;
 
-    // Test clock, then test mode and a chip reset, changed in the low phase
+  task automatic enter_test_mode();
+    functional_period = core_period;
     core_period = TEST_PERIOD;
     wait_cycles(2);
     @(negedge clk);
@@ -1441,24 +1691,42 @@ module shingle_tb;
     rst_n = 1'b0;
     reset_bench_state();
     drive_codes(1'b0, 0, NO_HIT, NO_HIT);
-    spi_cs_n = 1'b0;
-    spi_mosi = shift[31];
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
     wait_cycles(2);
     #(TEST_PERIOD / 4.0);
+  endtask
+
+  task automatic leave_test_mode();
+    @(negedge clk);
+    spi_cs_n = 1'b1;
+    test_mode = 1'b0;
+    core_period = functional_period;
+  endtask
+
+  // Capture mode: after rst_n the SPI frame logic takes the first 32 rises of clk as one frame, whatever spi_cs_n and
+  // spi_sclk do, and nothing more until the next rst_n. The first session writes SHOTS with spi_cs_n high, then offers a
+  // write of DRAIN that must be ignored, and sends a few transfers on clk. Registers keep their values into functional
+  // mode while rst_n stays high.
+  task automatic test_mode_access();
+    localparam int TEST_SHOTS = 'hA5C3;
+    localparam int TEST_TRANSFERS = 5;
+    logic [63:0] shift = {8'(REG_SHOTS), 8'h00, 16'(TEST_SHOTS), 8'(REG_DRAIN), 8'h00, 16'h1234};
+    longint watch_from;
+
+    enter_test_mode();
     rst_n = 1'b1;
+    spi_mosi = shift[63];
     test_clock_rises = 0;
     test_clock_faults = 0;
     test_clock_watch = 1'b1;
     watch_from = cycle;
-
-    // SPI write of SHOTS, edge 1 at the first clk edge after the reset
-    for (int e = 1; e <= 32; e++) begin
+    for (int e = 1; e <= 64; e++) begin
       @(posedge clk);
-      if (spi_miso !== 1'b0) fail($sformatf("spi_miso %b at edge %0d of a write frame in test mode", spi_miso, e));
+      if (spi_miso !== 1'b0) fail($sformatf("spi_miso %b at clk edge %0d of a write frame in test mode", spi_miso, e));
       #(TEST_PERIOD / 10.0);
-      if (e < 32) spi_mosi = shift[31 - e];
+      if (e < 64) spi_mosi = shift[63 - e];
     end
-    spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
 
     // Transfers of one event each, taken outside any pixel
@@ -1475,13 +1743,52 @@ module shingle_tb;
     if (test_clock_rises < cycle - watch_from - 1 || test_clock_rises > cycle - watch_from + 1)
       fail($sformatf("%0d out_clk rises in %0d clk cycles of test mode", test_clock_rises, cycle - watch_from));
 
-    // Back to functional mode with rst_n high, and read both results over SPI
-    @(negedge clk);
-    test_mode = 1'b0;
-    core_period = functional_period;
+    leave_test_mode();
     wait_cycles(20);
-    expect_register(REG_SHOTS, TEST_SHOTS, "SHOTS written over SPI in test mode");
+    expect_register(REG_SHOTS, TEST_SHOTS, "SHOTS written over SPI in test mode with spi_cs_n high");
+    expect_register(REG_DRAIN, 256, "DRAIN offered after the first 32 clk edges of test mode");
     expect_register(REG_DROP_IDLE, TEST_TRANSFERS, "DROP_IDLE from transfers in test mode");
+  endtask
+
+  // The second session reads ID in test mode with spi_cs_n high and spi_sclk running on its own. Read data bit i leaves on
+  // spi_miso at clk rise 31 - i and is sampled at the falling edge after it. A second read command after rise 32 gets no
+  // answer. Back in functional mode with spi_cs_n high, the next SPI frame works at once.
+  task automatic test_mode_read();
+    logic [63:0] shift = {8'h80 | 8'(REG_ID), 24'h000000, 8'h80 | 8'(REG_INFO), 24'h000000};
+    int read_data = 0;
+
+    enter_test_mode();
+    sclk_running = 1'b1;
+    fork
+      while (sclk_running) begin
+        #13.0;
+        spi_sclk = ~spi_sclk;
+      end
+    join_none
+    rst_n = 1'b1;
+    spi_mosi = shift[63];
+    for (int e = 1; e <= 64; e++) begin
+      @(posedge clk);
+      #(TEST_PERIOD / 10.0);
+      if (e < 64) spi_mosi = shift[63 - e];
+      @(negedge clk);
+      if (e >= 16 && e <= 31) begin
+        read_data = (read_data << 1) | int'(spi_miso);
+      end else if (spi_miso !== 1'b0) begin
+        fail($sformatf("spi_miso %b after clk rise %0d of test mode, where it carries no read data", spi_miso, e));
+      end
+    end
+    spi_mosi = 1'b0;
+    if (read_data != CHIP_ID) fail($sformatf("ID read in test mode with spi_cs_n high gives 0x%04h", read_data));
+    sclk_running = 1'b0;
+    #20.0;
+    spi_sclk = 1'b0;
+
+    leave_test_mode();
+    #1.0;
+    reg_write(REG_SHOTS, 'h3C5A);
+    expect_register(REG_SHOTS, 'h3C5A, "first SPI write after test mode");
+    expect_register(REG_ID, CHIP_ID, "first SPI read after test mode");
   endtask
 
   task automatic test_spi();
@@ -1489,6 +1796,7 @@ module shingle_tb;
     int values[7];
     int value;
     test_mode_access();
+    test_mode_read();
 
     // First access right after rst_n: write, then read back
     pulse_reset(200.0);
@@ -1721,7 +2029,8 @@ module shingle_tb;
     wait_until_idle("after the refused start");
     check_counters("after the refused start");
 
-    // BIST with the banks holding a pixel cut short
+    // BIST with the banks holding a pixel cut short. BIST starts only while the soft reset already holds the datapath,
+    // so it never meets a frame in progress, and the bus stays quiet throughout.
     reg_write(REG_CTRL, CTRL_RUN);
     wait_shots(9, "before BIST");
     soft_reset_in_traffic("before BIST", events_low, events_high);
@@ -1752,6 +2061,7 @@ module shingle_tb;
 
     // Soft reset released in mid-BIST: no pixel until BIST and the sweep are done
     reg_write(REG_CTRL, CTRL_SOFT_RESET);
+    frame_bus_quiet = 1'b1;
     tracking = 1'b0;
     frame_abort_allowed = 1'b1;
     abandon_pixels();
@@ -1823,6 +2133,7 @@ module shingle_tb;
     rst_n = 1'b0;
     #100;
     rst_n = 1'b1;
+    east_enabled = 1'b1;
     #(6.0 * core_period);
     case (test_name)
       "workload": test_workload();

@@ -75,6 +75,7 @@ module readout_tb;
     .clk                 (gclk),
     .rst_n               (rst_n),
     .core_rst_n          (core_rst_n),
+    .out_rst_n           (core_rst_n),
     .out_div_clk         (out_div_clk),
     .pass_start          (pass_start),
     .wr_valid            (wr_valid),
@@ -167,6 +168,24 @@ module readout_tb;
     end
   end
 
+  // The pad registers change only at out_div_clk rises, the soft reset included, and hold zeros from the first rise in
+  // the datapath reset on. Only the chip reset clears them at once.
+  logic [17:0] pads_launched = '0;
+  bit          pads_cleared = 1'b0;
+
+  always @(posedge out_div_clk) begin
+    pads_cleared = !rst_n;
+    #0.1;
+    pads_launched = {out_valid, out_frame, out_data};
+  end
+
+  always @(negedge clk) begin
+    if (core_rst_n && {out_valid, out_frame, out_data} !== pads_launched) begin
+      fail($sformatf("pad registers changed to %h between out_div_clk rises", {out_valid, out_frame, out_data}));
+      pads_launched = {out_valid, out_frame, out_data};
+    end
+  end
+
   // Buffer accounting: a pass claims a buffer, the end of its frame frees it
   int     claimed = 0;
   logic   previous_pass_start = 1'b0;
@@ -181,8 +200,11 @@ module readout_tb;
     if (!rst_n) begin
       claimed = 0;
       busy_cycles = 0;
-      if (buffer_free !== 1'b1 || frame_busy !== 1'b0 || out_frame !== 1'b0 || out_valid !== 1'b0) begin
-        fail("outputs not reset");
+      if (buffer_free !== 1'b1 || frame_busy !== 1'b0) begin
+        fail("buffer and frame state not reset");
+      end
+      if ((pads_cleared || !core_rst_n) && {out_valid, out_frame, out_data} !== '0) begin
+        fail("pad registers not 0 from the first out_div_clk rise in reset");
       end
     end else begin
       if (previous_pass_start) begin

@@ -63,6 +63,7 @@ module shot_seq_tb #(
     .clk           (clk),
     .core_rst_n    (core_rst_n),
     .rst_n         (rst_n),
+    .out_rst_n     (core_rst_n),
     .out_div_clk   (out_div_clk),
     .run           (run),
     .shots         (shots),
