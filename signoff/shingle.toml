@@ -44,6 +44,12 @@ sdc = ["constraints/capture.sdc"]
 name = "bist"
 sdc = ["constraints/bist.sdc"]
 
+# Power and IR drop are taken over the worst case of the workload run: a fuse
+# pass while a frame streams out, whose window the run prints
+[power]
+from_ns = "power_window_start_ns"
+to_ns = "power_window_end_ns"
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
