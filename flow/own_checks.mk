@@ -9,7 +9,7 @@ POWER_DEF ?= $(firstword $(wildcard $(LAYOUT_DEF)) build/pnr/7_detail_place.def)
 POWER_SPEF ?= $(wildcard $(basename $(POWER_DEF)).spef)
 POWER_SDC ?= constraints/func.sdc
 
-SIGNOFF_SCRIPTS += bist-netlist reset-x power-idle gate-share spare-distance fill-coverage clock-gates
+SIGNOFF_SCRIPTS += bist-netlist reset-x power-idle gate-share spare-distance fill-coverage clock-gates mutant-proofs
 
 # All of them, each to its log, with a summary
 signoff-scripts:
@@ -96,4 +96,10 @@ clock-gates:
 	@tclsh scripts/clock_gate_report.tcl $(CLOCK_GATE_DIR)/report.txt \
 	  $(foreach mode,$(CLOCK_GATE_MODES),$(mode) $(CLOCK_GATE_DIR)/$(mode).tsv)
 
-.PHONY: signoff-scripts power-idle gate-share spare-distance fill-coverage clock-gates
+# Formal proofs that the mutants which no bench can catch change no output;
+# each proof has an unguarded twin that must fail
+mutant-proofs:
+	@bash tests/formal/prove.sh $(OWN_CHECKS_DIR)/formal && echo "mutant-proofs PASS" || \
+	  { echo "mutant-proofs FAIL"; exit 1; }
+
+.PHONY: signoff-scripts power-idle gate-share spare-distance fill-coverage clock-gates mutant-proofs

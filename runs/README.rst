@@ -75,3 +75,39 @@ mode unless the record says otherwise.
      - as run 05
      - 0 counted markers in the front, back and well rules
      - as run 05
+   * - 07 frozen outline
+     - 6b3ee1f
+     - floorplan, plan check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 54.0% of the frozen core
+   * - 08 global route overflow
+     - 6b3ee1f
+     - routed and filled, sign-off timing, routing and grid
+     - +0.695 (sign-off)
+     - 0
+     - +0.069
+     - 0 edges, and 0 with 0.10 more held back
+     - 0 (router)
+     - 56% of the core
+   * - 09 flow against sign-off
+     - 3c297de
+     - routed and filled, sign-off timing
+     - +0.357 (sign-off), +0.271 (flow)
+     - 0
+     - +0.043 (sign-off), +0.047 (flow)
+     - as run 05
+     - 0 (router)
+     - 57% of the core
+   * - 10 hand-off read-back
+     - edbdacd views
+     - hand-off views read back, three corners
+     - as run 05
+     - 0
+     - as run 05
+     - n/a
+     - n/a
+     - n/a
