@@ -111,3 +111,12 @@ mode unless the record says otherwise.
      - n/a
      - n/a
      - n/a
+   * - 11 surviving mutants
+     - bfe38a0
+     - bench, coverage, mutants; formal proofs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 27 of 30 and 20 of 20 mutants caught
