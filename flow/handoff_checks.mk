@@ -89,3 +89,16 @@ pad-drive:
 	@cat $(HANDOFF_CHECKS_DIR)/pad_drive.rst
 
 .PHONY: ir-maps handoff-readback pad-drive
+
+# Excerpts of a sign-off run for its run record. EXCERPT_LABEL names the
+# run and its commit, and EXCERPT_FILE is the file under runs/signoff/.
+EXCERPT_LABEL ?=
+EXCERPT_FILE  ?=
+
+signoff-excerpts:
+	@test -n "$(EXCERPT_LABEL)" -a -n "$(EXCERPT_FILE)" || \
+	  { echo "signoff-excerpts FAIL: set EXCERPT_LABEL and EXCERPT_FILE"; exit 1; }
+	python3 scripts/signoff_excerpts.py $(SIGNOFF_OUT)/report.json --label "$(EXCERPT_LABEL)" \
+	  --out runs/signoff/$(EXCERPT_FILE)
+
+.PHONY: signoff-excerpts
