@@ -489,6 +489,29 @@ below 15% of full load. In shift, ``scan_en`` opens every gate through its test
 enable. The RTL ties the test enables of the 42 register-group gates low, and the
 scan step of the flow connects them to ``scan_en``.
 
+The clock gate check of the final layout (``make clock-gates``) counts the
+registers behind each gate and times each enable in every mode at the slow
+corner on the sign-off parasitics. A root gate is one with gates behind it.
+It fails when a root gate's enable has less than 10% of its period in hand,
+which is where gating would have to move towards the leaves or the enable be
+retimed. In the closure pass (run record Closure pass) it found:
+
+================ ========= ========== ============= ==============
+root gate        registers leaf gates func and bist shift, capture
+================ ========= ========== ============= ==============
+``u_acc_cg``     1,473     248        6.225 ns      36.591 ns
+``u_fuse_cg``    856       148        6.529 ns      36.895 ns
+``u_readout_cg`` 368       63         6.550 ns      36.916 ns
+``u_bist_cg``    46        5          7.042 ns      37.408 ns
+================ ========= ========== ============= ==============
+
+The worst root enable thus keeps 71.6% of the core period, since every root
+enable is a register one cycle ahead. Of the 627 leaf gates, 464 sit behind the
+roots and 163 hang straight off the trees, with 1 to 84 registers each. The
+worst leaf enable has 1.101 ns in func (a peak engine gate, 12.7% of the
+period), and leaf enables are not held to the 10% rule, because a leaf gate
+sits among its registers at the end of the tree.
+
 ================ ======================================== ===========================================
 gate             clocks                                   enable requested by
 ================ ======================================== ===========================================
