@@ -120,3 +120,12 @@ mode unless the record says otherwise.
      - n/a
      - n/a
      - 27 of 30 and 20 of 20 mutants caught
+   * - 12 closure pass
+     - cb35914
+     - GDS, every sign-off check
+     - +0.674
+     - 0
+     - +0.057
+     - 0 edges
+     - 0 counted
+     - 56.7% of the core
