@@ -13,8 +13,8 @@ package and on the module's board. What the ports and registers do is
 specified in the Shingle-LHF interface specification, and the design itself
 in the Shingle-LHF specification.
 
-Figures marked run 05 come from the first full sign-off pass (commit
-edbdacd) and will be replaced by those of the final run.
+Figures marked run 12 come from the closure pass, a full sign-off run on
+commit cb35914 that is described in the run record Closure pass.
 
 Pads
 ====
@@ -261,28 +261,28 @@ lines, within what the receiver leaves of these budgets.
      - clk at 25 MHz
      - inputs change up to 18 ns after the edge, outputs valid 20 ns before the next one
 
-Run 05 met every budget at every corner with 5% on-chip variation. The
-smallest margins of its sign-off timing in func mode were these, setup at
-the slow corner and hold at the fast one.
+Run 12 met every budget in all four modes at every corner with 5% on-chip
+variation. The smallest margins of its sign-off timing in func mode were
+these, setup at the slow corner and hold at the fast one.
 
-.. list-table:: Port margins, run 05
+.. list-table:: Port margins, run 12
    :header-rows: 1
 
    * - interface
      - setup slack (ns)
      - hold slack (ns)
    * - event bus inputs
-     - 4.75 (ev_data[13])
-     - 2.75 (ev_data[4])
+     - 4.55 (ev_data[12])
+     - 2.77 (ev_data[3])
    * - east outputs
-     - 6.12 (shot_start)
-     - 0.39 (out_data[14])
+     - 6.20 (out_data[10])
+     - 0.31 (out_data[15])
    * - SPI inputs
-     - 16.76 (spi_mosi)
-     - 0.90 (spi_mosi)
+     - 16.38 (spi_mosi)
+     - 1.04 (spi_mosi)
    * - spi_miso
-     - 11.15
-     - 2.37
+     - 11.41
+     - 2.30
 
 Output pad drive
 ================
@@ -301,9 +301,10 @@ outputs are timed from the tables, and the sign-off configuration lists the
 pad pins with this reason. The table below was printed by ``make
 pad-drive`` (scripts/pad_drive.py) and is pasted unchanged. It interpolates
 the kit's I/O Liberty of each corner at 10 pF and at a slew of 0.35 ns at
-the c2p pin, near the median of 0.38 ns that the hand-off read-back of run
-05 found at the slow corner. The slews are lower at the typical and fast
-corners (0.25 and 0.17 ns), which changes the delays by less than 0.1 ns.
+the c2p pin, near the median of 0.38 ns that the hand-off read-back found
+at the slow corner on the views of run 12. The slews are lower at the
+typical and fast corners (0.25 and 0.17 ns), which changes the delays by
+less than 0.1 ns.
 Slews are from 10% to 90% of the swing, as in the kit's tables.
 
 .. list-table::
@@ -403,12 +404,13 @@ the datapath, while SPI, the registers, the counters and out_clk go on. A
 high spi_cs_n resets only the SPI frame logic, and a BIST run holds the
 datapath as the soft reset does.
 
-The behaviour of the east outputs around each reset is being changed, so
-that they change only just after rising edges of out_clk, where the
-receiver samples them, also when a reset cuts a frame short. The section
-Output frames and the table Resets seen from outside of the Shingle-LHF
-interface specification give the behaviour, and how a receiver recognises
-a frame that a reset cut short.
+The east outputs change only just after rising edges of out_clk, where the
+receiver samples them, also around rst_n, the soft reset and a BIST run. A
+shot pulse that has begun finishes at full width. A frame that a reset
+meets is cut short at an out_clk edge, the words sent before it are whole,
+and the receiver drops any frame of fewer than 1,032 words. The sections
+Shot outputs, Output frames and Resets seen from outside of the Shingle-LHF
+interface specification give the behaviour and its bounds.
 
 Power
 =====
@@ -427,17 +429,18 @@ Power
      - 3.0 / 3.3 / 3.6 V
 
 The west side has no I/O supply pads and takes its I/O supply from the
-ring. The power of the workload (a fuse pass while a frame goes out) was
-24.6 mW in run 05 at the typical corner, of which the pads took 7.5 mW and
-the SRAM macros 5.5 mW. The macro share comes from their Liberty model, so
-the total is an estimate.
+ring. The workload power is taken over a fuse pass while a frame streams
+out, from 132,108 to 136,611 ns of the workload run. It was 122.5 mW in run
+12 at the typical corner, of which the SRAM macros took 93.0 mW and the pads
+7.2 mW. The macro share comes from their Liberty model, so the total is an
+estimate.
 
 The static IR drop limit is 2% of 1.2 V (24 mV) on VDD and on VSS at 1.25
 times the workload power. The chip is the top level, so the whole budget is
 its own and the drop is measured from the bond pads, which the sign-off
 analysis holds at the ideal supply. Static drop scales with current, so the
-limit at the workload power is 1.6% (19.2 mV). Run 05 found 2.38 mV (0.20%)
-on VDD and a rise of 2.39 mV (0.20%) on VSS, both at the workload power and
+limit at the workload power is 1.6% (19.2 mV). Run 12 found 12.5 mV (1.04%)
+on VDD and a rise of 11.5 mV (0.96%) on VSS, both at the workload power and
 both resting on the estimated macro power. The worst points lie at the
 east edge of the spine between the bank columns, about 1,300 um from the
 nearest pad of their rail, as the maps show. Each map marks the six pads of
@@ -446,11 +449,11 @@ ir-maps`` (scripts/ir_map.py) from the sign-off command's voltage files.
 
 .. image:: ir_vdd.png
    :width: 600
-   :alt: static drop on VDD, run 05
+   :alt: static drop on VDD, run 12
 
 .. image:: ir_vss.png
    :width: 600
-   :alt: static rise on VSS, run 05
+   :alt: static rise on VSS, run 12
 
 Test
 ====
@@ -482,13 +485,15 @@ with clk at 25 MHz for every clock inside the chip.
      - 115 MHz
      - March C- on all twelve SRAM macros at speed
 
-There are eight chains of 503 and 504 flops. Chain k enters at ev_data[k]
-and leaves at out_data[k] for k from 0 to 7, so a shift takes 504 clk
-cycles. In the test modes rst_n clears the flops directly, with the reset
+There are eight chains of 504 and 505 flops in run 12. Chain k enters at
+ev_data[k] and leaves at out_data[k] for k from 0 to 7, so a shift takes 505
+clk cycles. In the test modes rst_n clears the flops directly, with the reset
 synchronizers bypassed, so the tester changes rst_n only while clk is
-stopped. The rules for switching test_mode (spi_cs_n high, the event bus
-idle, and rst_n asserted before functional use) are given under Test mode
-in the Shingle-LHF interface specification.
+stopped. While test_mode is 1 the SPI frame logic runs on clk and only
+rst_n resets it, so spi_cs_n has no effect. The rules for switching
+test_mode (spi_cs_n high, the event bus idle, and rst_n asserted before
+functional use) and the SPI frame in test mode are given under Test mode in
+the section SPI of the Shingle-LHF interface specification.
 
 Memory BIST runs in functional mode and is started over SPI. The host
 writes the registers below in this order:
@@ -552,7 +557,7 @@ typical (1.2 V, 25 C) and fast (1.32 V, -40 C).
      - the routed netlist with its supplies and every physical cell (pads, bond pads, fillers, decaps, diodes and spares)
    * - SPEF
      - shingle.slow.spef, shingle.typ.spef, shingle.fast.spef
-     - parasitics of the routed chip
+     - parasitics of the routed chip at each corner, as the routed stages extract them
    * - SDC
      - func.sdc, shift.sdc, capture.sdc, bist.sdc
      - the constraints of each mode on the routed chip, with propagated clocks
@@ -560,8 +565,8 @@ typical (1.2 V, 25 C) and fast (1.32 V, -40 C).
 ``make handoff-readback`` reads the views back, the abstract under a board
 netlist in every mode and corner and the flat netlist with its SPEF in func
 mode, and fails if one does not read or link or if an SPEF annotates less
-than 95% of the nets. Its findings on the views of run 05 are in the run
-record Hand-off read-back, and three of them matter to a user of the views:
+than 95% of the nets. Its findings on the views of run 12 are in the run
+record Hand-off read-back, and three of them matter to a user of the views.
 
 * The Liberty view cannot time the east outputs against out_clk. It has no
   arc from clk to the out_clk pin, and the SDC defines out_clk from a pin
@@ -570,13 +575,18 @@ record Hand-off read-back, and three of them matter to a user of the views:
   netlist with its SPEF.
 * The Liberty view describes func mode only. The shift and capture SDCs
   read on it, but the arcs are not those of the test modes.
-* The hand-off SPEF carries about 1.6 pF on each port net, the metal of the
-  pad cell's pad pin, the bond pad and the port. Sign-off leaves it out, so
-  the hand-off views show the inputs up to 2.1 ns slower in setup than
-  sign-off does, and spi_miso 0.8 ns better in hold at the fast corner.
+* The Liberty view's output pins keep the pad's max_capacitance (2.10 pF at
+  the slow corner), which the 10 pF board load exceeds, so a max_capacitance
+  check of the abstract flags all 22 outputs. The outputs are timed from
+  the pad's delay tables, as described under Output pad drive.
 
-All three SPEF files come from one process model and agree to within
-rounding, so the corners differ in their libraries only.
+The hand-off SPEF leaves the 55 port nets without parasitics, as sign-off
+does, so the timer sees the pad's pin capacitance, the board driver and the
+board load there. The 1.6 pF that run 05's views carried on each port net
+is gone, and on run 12's views the flat chip times the three ports read
+back within 23 ps of sign-off. The three SPEF files hold the same extraction and differ
+only in their capacitance unit, which scales every capacitance by 1.12 at
+the slow corner and by 0.88 at the fast one, as sign-off scales its own.
 
 Estimates
 =========
@@ -586,7 +596,7 @@ estimates wherever they are quoted:
 
 * The SRAM macros' fast view exists only at -55 C, while the rest of the
   fast corner is at -40 C. Hold into the macros at the fast corner rests on
-  it, and run 05 had its least hold slack there (0.043 ns, from a bank
+  it, and run 12 had its least hold slack there (0.057 ns, from a bank
   slice register into its bank).
 * The macros' power comes from their Liberty model, so the workload power
   and the IR drop figures are estimates.
@@ -597,18 +607,28 @@ estimates wherever they are quoted:
 Open items
 ==========
 
-This section will be completed from the final run. Today these are open:
+The design is not signed off until the closing run, ``make signoff`` on a
+clean checkout, gives SIGNOFF PASS. The project README gives the verdict of
+that run under Targets and results. The closure pass (run 12) passed every
+check but record, whose figures file predated the run.
 
-* The design is not signed off. The sign-off command's rtl check leaves 20
-  of 3,954 registers unproved, because it pairs registers by name and the
-  fused buffers' read capture registers are named differently in the RTL
-  and in the netlist. The flow's equivalence checks prove the netlists equal
-  to the RTL.
-* The DRC markers of run 05 at the north and south VDD pad straps were
-  mended, and the rebuilt GDS passes the kit's rules. The next full run
-  confirms it, together with the sign-off record.
-* The reset behaviour of the east outputs is being changed, as described
-  under Resets.
-* The hand-off views do not time the east outputs against out_clk from the
-  Liberty view, and they carry the pad side of the port nets, as described
-  under Hand-off views.
+These items are known and stay open:
+
+* The Liberty view has no arc to out_clk, so the east outputs must be timed
+  against out_clk on the flat netlist with its SPEF, as described under
+  Hand-off views.
+* The flow's extraction, from which the hand-off SPEF comes, reads setup up
+  to 86 ps worse and hold up to 16 ps better than sign-off's, as the run
+  record Flow against sign-off explains.
+* The SRAM macros' fast view exists only at -55 C, and their power comes
+  from their Liberty model. The figures that rest on them are estimates, as
+  listed under Estimates.
+* The bond pads' own plate capacitance, about 0.3 pF a pad in the flow's
+  old extraction, is counted by neither the flow nor sign-off, and the
+  hand-off views leave it out too.
+* When the soft reset clears the stage registers in front of the east pad
+  registers, the next out_clk edge loads their zeros. Static timing does not
+  follow this path from the stage registers' asynchronous clears to the pad
+  registers. It has at least one core cycle by design. The section Output
+  clock domain of the Shingle-LHF specification describes how the zeros
+  reach the pad registers.

@@ -103,7 +103,7 @@ mode unless the record says otherwise.
      - 0 (router)
      - 57% of the core
    * - 10 hand-off read-back
-     - edbdacd views
+     - cb35914 views (run 12)
      - hand-off views read back, three corners
      - as run 05
      - 0
