@@ -3,9 +3,8 @@ Runs
 
 One row per run that decided something; each has a record beside this file.
 ``signoff.csv`` holds the main figures of the sign-off command for its
-record check; the command writes it with ``--record`` (last from the first
-full pass, run 05, through ``--only size,placement,slack,power``), and it is
-committed as written.
+record check; the command writes it with ``--record`` (last from the
+closing pass, run 13), and it is committed as written.
 Setup and hold are the worst slack at the slow and fast corners in func
 mode unless the record says otherwise.
 
@@ -129,3 +128,21 @@ mode unless the record says otherwise.
      - 0 edges
      - 0 counted
      - 56.7% of the core
+   * - 13 closing pass
+     - cb73eba
+     - GDS, every sign-off check, clean clone, SIGNOFF PASS
+     - +0.674
+     - 0
+     - +0.057
+     - 0 edges
+     - 0 counted
+     - 56.7% of the core
+   * - 14 netlist simulations
+     - cb73eba
+     - scan shift and BIST on the final netlist
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 8 chains, 12 macros
