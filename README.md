@@ -15,59 +15,70 @@ SG13G2, at 115 MHz at the slow corner (1.08 V, 125 C).
 
 ## Targets and results
 
-The design is not signed off yet: the first full sign-off run gave SIGNOFF
-FAIL on three checks (drc, rtl, record). drc and record were mended after
-it, and rtl stays open in `signoff/pending`. Figures come from that run, `make signoff` on a clean
-clone of commit edbdacd ([run record 05](runs/05-first-full-pass.rst)),
-unless the row names another run.
+The closing pass signs the design off: `make signoff` on a clean clone of
+commit cb73eba gave SIGNOFF PASS for `shingle`, and every one of the
+project's own checks passed ([run record 13](runs/13-closing-pass.rst)).
+Figures come from that run unless the row names another.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | event rate over the accumulation window | at least 115 M events/s | 115.002 | bench `+test=workload` |
 | fuse pass | at most 522 cycles | 519 | bench `+test=workload` |
-| setup, every mode, slow and typical corners, 5% OCV | met | +0.357 ns | sign-off slack |
-| hold, every mode and corner | met | +0.043 ns (fast) | sign-off slack |
-| static IR drop at the workload power, VDD and VSS | at most 1.6% (2% at 1.25 times) | 0.20% (2.4 mV) | sign-off ir |
-| idle standard-cell power against full load | at most 15% | 9.6% | `make power-idle` |
-| flops behind clock gates | at least 95% | 97.4% | `make gate-share` |
-| spare-cell group from every flop | at most 150 um | 127.7 um | `make spare-distance` |
+| setup, every mode, slow, typical and fast corners, 5% OCV | met | +0.674 ns (func, slow) | sign-off slack |
+| hold, every mode and corner | met | +0.057 ns (fast) | sign-off slack |
+| static IR drop at the workload power, VDD and VSS | at most 1.6% (2% at 1.25 times) | VDD 1.04% (12.5 mV), VSS 0.96% (11.5 mV) at 122.5 mW | sign-off ir, over a fuse pass while a frame streams out |
+| idle standard-cell power against full load | at most 15% | 10.0% | `make power-idle` |
+| flops behind clock gates | at least 95% | 97.2% | `make gate-share` |
+| root clock gate enables | at least 10% of the period in hand | 71.6% (6.225 ns, func) | `make clock-gates` |
+| spare-cell group from every flop | at most 150 um | 128.1 um | `make spare-distance` |
 | decap and filler in free row space | all | no empty site | `make fill-coverage` |
-| eight scan chains balanced | within 5% | 503 to 504 flops (0.2%) | `make check-scan-final` |
+| eight scan chains balanced | within 5% | 504 to 505 flops (0.2%) | `make check-scan-final` |
 | scan shift through every chain, final netlist | passes | passes | `make scan-shift-final` |
 | BIST on every macro, final netlist | passes | passes, and finds injected faults | `make bist-netlist` |
 | no control output unknown after reset, final netlist | passes | passes | `make reset-x` |
+| east outputs change only at out_clk edges, through every reset | passes | passes in every bench run | bench, [review C2](doc/design_review.rst) |
 | antenna, LVS | clean | clean | sign-off antenna, lvs |
-| DRC with pads, seal ring and fill | clean | 4 markers (TM2.bR) in run 05; none after the pad strap fix | sign-off drc; drc-only run on the rebuilt GDS |
+| DRC with pads, seal ring and fill | clean | no counted marker | sign-off drc |
 | fill density | within every window | passes | sign-off drc |
+| global routing | no overflow | 0 edges, and 0 with 0.10 more held back | [run 08](runs/08-global-route-overflow.rst) |
 | placed setup, func, slow corner | WNS no worse than -0.43 ns | +0.655 ns (ideal clocks) | [run 02](runs/02-placement.rst) |
-| cells after synthesis | at most 40,000 (twice the planned 20,000) | 20,037 | sign-off size |
-| core utilization | 54% at the floorplan | 53.9% (56.7% routed) | floorplan |
+| cells after synthesis | at most 40,000 (twice the planned 20,000) | 20,033 | sign-off size |
+| die area, frozen at RTL freeze | at most 7,774,496 um2 | 2692 x 2888 um (7,774,496 um2) | sign-off goals |
+| core utilization | 54% at the floorplan | 53.9% at freeze (56.7% routed) | [run 07](runs/07-frozen-outline.rst) |
+| RTL against the final netlist | every register | 4,027 of 4,027 proved | sign-off rtl |
 | coverage, lines and branches | at least 90% | 99.4%, 99.1% | sign-off coverage |
-| mutants caught, all and control | 85%, 70% | 86.7%, 95% | sign-off mutants |
+| mutants caught, all and control | 85%, 70% | 90%, 100% | sign-off mutants, [run 11](runs/11-surviving-mutants.rst) |
 
 ## Status
 
 Closed: the specification, interface and review table (`doc/`); the RTL of
 every unit at GROUPS = 10; the self-checking bench with its reference model;
-constraints for the four modes; synthesis, floorplan, pad ring, power grid,
-scan insertion, placement, clock trees, spares, routing, filler, GDS and
-hand-off views; the project's own sign-off checks.
+constraints for the four modes; synthesis, the frozen floorplan, pad ring,
+power grid, scan insertion, placement, clock trees, spares, routing with no
+global overflow, filler, the ECO stage, GDS and hand-off views; the project's
+own sign-off checks; the integration notes (`doc/integration.rst`).
 
-RTL freeze is declared at commit edbdacd. The frozen design's outline at 54%
-core utilization is a core of 1971.36 x 1954.26 um (3,852,550 um2) in a die
-of 2692 x 2888 um (7,774,496 um2); the specification's floorplan section
-derives it. An RTL change from here on needs a reason from a report, a review
-or a failing test.
+RTL freeze was declared at commit edbdacd and its outline, a core of
+1971.36 x 1954.26 um in a die of 2692 x 2888 um, is now fixed in the
+floorplan settings. Two RTL changes followed freeze, each with its reason in
+its commit and run record: the east outputs change only at out_clk edges
+through every reset (review C2), and the fused buffers' capture registers are
+plain vectors so that the rtl check pairs them (run 12).
 
-Open:
-- rtl, in `signoff/pending`: 20 registers left unproved, because the check
-  pairs registers by name and the fused buffers' capture registers carry
-  different names in the RTL as read and in the netlist. The flow's
-  equivalence checks prove the netlists equal to the RTL.
-- drc and record were mended after run 05: the north and south VDD pad
-  straps now keep under the TopMetal2 wide-line rule (a drc-only sign-off
-  run on the rebuilt GDS finds no counted marker, density included), and
-  `runs/signoff.csv` is committed. The next full run confirms both.
+Open and known:
+- The flow's extraction reads setup up to 86 ps worse and hold up to 15 ps
+  better than sign-off's ([run 09](runs/09-flow-against-signoff.rst)); the
+  ECO stage keeps a hold margin of 0.03 ns for it.
+- The hand-off Liberty view has no arc to the forwarded out_clk, so the east
+  outputs are timed only in the flat run
+  ([run 10](runs/10-handoff-readback.rst)).
+- The soft reset reaches the east pad registers through the stage registers'
+  asynchronous clears, a path that static timing does not follow. It has at
+  least one core cycle by design.
+- Three mutants still count as survivors in the sign-off report; their
+  formal proofs stand in `make mutant-proofs`.
+- The SRAMs' fast view exists only at -55 C, and macro power comes from their
+  Liberty, so those figures are estimates.
 
 ## Building and testing
 
@@ -78,17 +89,22 @@ its constraint, macro and supply checks, the equivalence check of the placed
 netlist against the RTL, the early sign-off run on the placed layout, the
 floorplan plan check, the scan chain check and the scan shift simulation.
 
-`make signoff` rebuilds everything from committed files to the GDS and the
+`make signoff` rebuilds everything from committed files: synthesis, the
+layout flow through routing, filler and the ECO stage, the GDS and the
 hand-off views in `build/handoff/`, then runs the sign-off command and the
-project's own checks (about 50 minutes). `make all` stops at placement. Build
-results go to `build/`, which may be a link to a cache folder.
+project's own checks (about 50 minutes). `SIGNOFF_FLAGS=--record` renews
+`runs/signoff.csv`. `make handoff` builds the hand-off views alone, and
+`make ir-maps`, `make handoff-readback`, `make pad-drive` and
+`make signoff-excerpts` give the hand-off reports. `make all` stops at
+placement. Build results go to `build/`, which may be a link to a cache
+folder.
 
 Tools the project needs on the machine:
 - `signoff`, the sign-off command, which judges the design; only SIGNOFF PASS
   is signed off.
 - The team's synthesis, layout, simulation and equivalence tools, listed with
   their versions and roles in [tools/README.rst](tools/README.rst).
-- OpenROAD, Verilator, KLayout and the IHP SG13G2 kit under `$PDK_ROOT`, with
+- OpenROAD, Verilator, KLayout, SymbiYosys and the IHP SG13G2 kit under `$PDK_ROOT`, with
   the OpenROAD flow platform under `$FLOW_HOME`.
 
 ## Layout of the repository
@@ -97,11 +113,11 @@ Tools the project needs on the machine:
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `shingle.sv` is the chip top |
 | `tb/`, `model/` | top-level testbench and its reference model |
-| `tests/` | unit benches, scan and netlist benches |
+| `tests/` | unit benches, scan and netlist benches, formal mutant proofs |
 | `constraints/` | one SDC per mode: func, shift, capture, bist |
 | `flow/` | layout scripts by stage, in OpenROAD's commands, and the GDS and own-check make includes |
-| `scripts/` | own checks and GDS assembly |
+| `scripts/` | own checks, hand-off reports and GDS assembly |
 | `tools/` | everything that names the team tools |
 | `signoff/` | sign-off configuration, locked limits and pending items |
-| `doc/` | specification, interface, design review, layout pictures |
+| `doc/` | specification, interface, design review, integration notes, layout and IR pictures |
 | `runs/` | run table, run records and sign-off excerpts |
