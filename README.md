@@ -41,10 +41,10 @@ Figures come from that run unless the row names another.
 | DRC with pads, seal ring and fill | clean | no counted marker | sign-off drc |
 | fill density | within every window | passes | sign-off drc |
 | global routing | no overflow | 0 edges, and 0 with 0.10 more held back | [run 08](runs/08-global-route-overflow.rst) |
-| placed setup, func, slow corner | WNS no worse than -0.43 ns | +0.655 ns (ideal clocks) | [run 02](runs/02-placement.rst) |
+| placed setup, func, slow corner | WNS no worse than -0.43 ns | +0.35 ns (ideal clocks) | detailed placement stage of run 13 |
 | cells after synthesis | at most 40,000 (twice the planned 20,000) | 20,033 | sign-off size |
 | die area, frozen at RTL freeze | at most 7,774,496 um2 | 2692 x 2888 um (7,774,496 um2) | sign-off goals |
-| core utilization | 54% at the floorplan | 53.9% at freeze (56.7% routed) | [run 07](runs/07-frozen-outline.rst) |
+| core utilization | 54% at the floorplan | 54.0% of the frozen core (56.7% routed) | floorplan stage of run 13, [run 07](runs/07-frozen-outline.rst) |
 | RTL against the final netlist | every register | 4,027 of 4,027 proved | sign-off rtl |
 | coverage, lines and branches | at least 90% | 99.4%, 99.1% | sign-off coverage |
 | mutants caught, all and control | 85%, 70% | 90%, 100% | sign-off mutants, [run 11](runs/11-surviving-mutants.rst) |
