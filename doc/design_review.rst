@@ -175,16 +175,16 @@ The first full sign-off pass raised three more cases, checked the same way.
      - serious
      - The workload run prints the window of one fuse pass during which out_frame stays high (FIGURE power_window_start_ns and power_window_end_ns) and checks out_frame across it. Sign-off takes power and IR drop over that window only.
      - ``+test=workload`` (window printed and checked), sign-off power and ir
-     - passes on RTL; the window is 132,108 to 136,611 ns
+     - passes; the window is 132,108 to 136,611 ns, and sign-off reads 122.5 mW and an IR drop of 1.04% (VDD) and 0.96% (VSS) over it in the closing pass
    * - C2
      - The east output registers cleared on the datapath reset straight after a core clock edge, and shot_start and laser_trig on rst_n at any time. A clear can fall in the middle of an out_clk period, so the board sees out_valid or out_data change inside its setup and hold window.
      - serious
      - An output clock domain reset: rst_n is synchronized and delayed on the core clock, the divider stops low on its own, and the east registers load the datapath's zeros at an out_clk edge before the clock stops. The soft reset and BIST entry reach them only through the stage registers, at the next out_clk edge.
      - every top-level bench run (east outputs change only just after an out_clk rising edge), ``+test=resets`` (rst_n bounds, each reset alone in mid-frame and an access in the first allowed cycle after it), ``+test=soft_reset_sweep`` (streaming frames cut at both out_clk phases), ``readout`` unit bench, ``make reset-x`` on the final netlist
-     - passes on RTL; the check fired on the RTL before the fix
+     - passes on RTL and, in sign-off's gate simulation, on the synthesized and final netlists (closing pass); the check fired on the RTL before the fix
    * - C3
      - The specification did not say what spi_cs_n and the SPI frame logic do while test_mode is high, where the frame logic runs on clk and spi_cs_n does not reset it.
      - minor
      - The interface specification now states it. In test mode the frame logic takes the first 32 clk edges after rst_n as one frame from spi_mosi, whatever spi_cs_n, and then stops until rst_n. Leaving test mode with spi_cs_n high returns it to reset at once.
      - ``+test=spi`` test mode sessions (a write and a read clocked by clk with spi_cs_n high, no second frame, functional SPI right after test_mode falls)
-     - passes on RTL
+     - passes on RTL and on the final netlist (closing pass)
