@@ -607,10 +607,12 @@ estimates wherever they are quoted:
 Open items
 ==========
 
-The design is not signed off until the closing run, ``make signoff`` on a
-clean checkout, gives SIGNOFF PASS. The project README gives the verdict of
-that run under Targets and results. The closure pass (run 12) passed every
-check but record, whose figures file predated the run.
+The design is signed off. The closing pass (run 13), ``make signoff`` on a
+clean checkout of commit cb73eba, gave SIGNOFF PASS with every own check
+passing, and the release run on its build (run 15) gave SIGNOFF PASS at the
+release bars. The figures of this document come from the closure pass
+(run 12), whose netlist and layout are byte for byte those of the closing
+pass.
 
 These items are known and stay open:
 

@@ -146,3 +146,12 @@ mode unless the record says otherwise.
      - n/a
      - n/a
      - 8 chains, 12 macros
+   * - 15 release 1.0
+     - cb73eba
+     - every sign-off check at the release bars, SIGNOFF PASS
+     - +0.674
+     - 0
+     - +0.057
+     - 0 edges
+     - 0 counted
+     - 56.7% of the core

@@ -49,6 +49,24 @@ Figures come from that run unless the row names another.
 | coverage, lines and branches | at least 90% | 99.4%, 99.1% | sign-off coverage |
 | mutants caught, all and control | 85%, 70% | 90%, 100% | sign-off mutants, [run 11](runs/11-surviving-mutants.rst) |
 
+## Release 1.0
+
+Release 1.0 is commit cb73eba's design, tagged `v1.0` on the commit that
+adds its records. `make signoff` on a clean clone of cb73eba gave SIGNOFF
+PASS with every own check passing (run 13), and
+`signoff run signoff/shingle.toml --release` on that build gave SIGNOFF
+PASS, 30 checks passed, with nothing pending
+([run record 15](runs/15-release.rst)). The hand-off views are the GDS, LEF,
+Liberty at the slow, typical and fast corners, the final netlist, SPEF for
+each corner and one SDC for each mode, built by `make signoff` or
+`make handoff` into `build/handoff/` and read back in
+[run 10](runs/10-handoff-readback.rst). The hand-off reports are the
+sign-off excerpts in `runs/signoff/` (DRC, LVS, power and IR of both rails),
+the IR maps `doc/ir_vdd.png` and `doc/ir_vss.png`, and the netlist
+simulations of [run 14](runs/14-netlist-simulations.rst). Chip integration
+and the board designer start from [doc/integration.rst](doc/integration.rst).
+Still listed as known: the items under Open and known below.
+
 ## Status
 
 Closed: the specification, interface and review table (`doc/`); the RTL of
