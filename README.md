@@ -88,13 +88,24 @@ Open and known:
   better than sign-off's ([run 09](runs/09-flow-against-signoff.rst)); the
   ECO stage keeps a hold margin of 0.03 ns for it.
 - The hand-off Liberty view has no arc to the forwarded out_clk, so the east
-  outputs are timed only in the flat run
+  outputs are timed only in the flat run, and its output pins keep the pad's
+  own max_capacitance (2.1 pF at slow), below the 10 pF board load that
+  sign-off holds to the pad's delay tables
   ([run 10](runs/10-handoff-readback.rst)).
+- rst_n clears the stage registers behind the east pad registers at once,
+  so a fall that meets an out_clk edge can leave one east register
+  metastable for that edge, and the east outputs are unknown at power-up
+  until clk has run 8 cycles with rst_n low (Shingle-LHF interface
+  specification, Resets seen from outside).
 - The soft reset reaches the east pad registers through the stage registers'
   asynchronous clears, a path that static timing does not follow. It has at
   least one core cycle by design.
 - Three mutants still count as survivors in the sign-off report; their
-  formal proofs stand in `make mutant-proofs`.
+  formal proofs stand in `make mutant-proofs` ([run 11](runs/11-surviving-mutants.rst)).
+- The scan stitch by location could, on another placement, put the output
+  clock divider flop ahead of a flop that its clock drives, which hold repair
+  cannot mend; a floorplan trial showed it, the final layout does not
+  ([run 08](runs/08-global-route-overflow.rst)).
 - The SRAMs' fast view exists only at -55 C, and macro power comes from their
   Liberty, so those figures are estimates.
 
