@@ -3,7 +3,8 @@
 KIT_REF       ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SYNTH_DIR     ?= build/synth
 SYNTH_THREADS ?= 8
-SYNTH_RTL     := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
+DESIGN_JSON   ?= design.json
+SYNTH_RTL     := $(shell python3 -c 'import json; print(*json.load(open("$(DESIGN_JSON)"))["files"])')
 SYNTH_SDC     := constraints/func.sdc
 
 SYNTH_LIBS := \
@@ -13,7 +14,7 @@ SYNTH_LIBS := \
   $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 
 # Synthesis reruns when the hash of its inputs changes, not their dates
-SYNTH_INPUTS := tools/synth.tcl design.json $(SYNTH_RTL) $(SYNTH_SDC)
+SYNTH_INPUTS := tools/synth.tcl $(DESIGN_JSON) $(SYNTH_RTL) $(SYNTH_SDC)
 
 $(SYNTH_DIR)/synth.hash: $(SYNTH_INPUTS) FORCE
 	@mkdir -p $(@D)
