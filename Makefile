@@ -18,6 +18,7 @@ include flow/gds.mk
 include $(sort $(filter-out tools/eq.mk,$(wildcard tools/*.mk))) tools/eq.mk
 include flow/own_checks.mk
 include flow/handoff_checks.mk
+include eco/eco1.mk
 
 SIGNOFF_CORES ?= 4
 CI_DIR        := build/ci

@@ -46,6 +46,36 @@ if {![array exists members]} {
   exit 1
 }
 
+# After an ECO only whole groups count, those whose gates and mux still have
+# every input on a tie cell
+set whole_only [expr {[info exists ::env(SPARE_WHOLE_ONLY)] && $::env(SPARE_WHOLE_ONLY)}]
+set used_groups {}
+if {$whole_only} {
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![regexp -- $group_pattern $name -> group]} continue
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]] || [$inst findITerm CLK] ne "NULL"} continue
+    foreach pin [$inst getITerms] {
+      if {![$pin isInputSignal]} continue
+      set tied 0
+      if {[$pin getNet] ne "NULL"} {
+        foreach other [[$pin getNet] getITerms] {
+          if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+            set tied 1
+          }
+        }
+      }
+      if {!$tied} {
+        dict set used_groups $group 1
+      }
+    }
+  }
+  foreach group [dict keys $used_groups] {
+    unset members($group)
+  }
+  puts "spare groups in use: [llength [dict keys $used_groups]] ([join [lsort [dict keys $used_groups]] {, }]), left whole: [array size members]"
+}
+
 # Each group at the mean position of its cells
 set groups {}
 set sizes {}
@@ -98,6 +128,13 @@ foreach flop [lsort -real -decreasing -index 3 $far] {
   incr shown
 }
 
+# After an ECO the figure is the start of the next one, while the limit
+# stays with the placement's groups
+if {$whole_only} {
+  puts [format "spare-coverage REPORT: farthest flop %.1f um from a whole spare group, %d of %d flops beyond %.0f um, %d groups left whole" \
+    $worst [llength $far] [llength $flops] $limit [llength $groups]]
+  exit 0
+}
 set figure [format "farthest flop %.1f um from a spare group, limit %.0f um" $worst $limit]
 if {$far ne {}} {
   puts "spare-distance FAIL: $figure, [llength $far] of [llength $flops] flops beyond it"

@@ -1,0 +1,96 @@
+# Release 1.1: the RANK limit as a metal ECO on the routed release 1.0 layout.
+# The patched RTL, model and bench live in a copy under build/, so that the
+# committed sources still build release 1.0.
+
+ECO1_DIR       := build/eco1
+ECO1_SRC       := $(ECO1_DIR)/src
+ECO1_PATCH     := eco/rank_limit.patch
+ECO1_DESIGN    := eco/design.json
+ECO1_PNR       := $(ECO1_DIR)/pnr
+ECO1_START     := build/pnr/final
+ECO1_SIGNOFF   := build/signoff/shingle-eco1
+ECO1_OWN       := $(ECO1_DIR)/own
+
+# Patched copy. Only files whose content changed get a new date, so that
+# synthesis reruns on a real change alone.
+eco1-src:
+	@rm -rf $(ECO1_SRC).new && mkdir -p $(ECO1_SRC).new
+	@cp -r rtl model tb $(ECO1_SRC).new/
+	@patch -s -p1 -d $(ECO1_SRC).new < $(ECO1_PATCH)
+	@mkdir -p $(ECO1_SRC)
+	@rsync -rc --delete $(ECO1_SRC).new/ $(ECO1_SRC)/
+	@rm -rf $(ECO1_SRC).new
+	@echo "patched sources in $(ECO1_SRC)"
+
+# The patched RTL's own synthesis, the reference of the equivalence check
+eco1-synth: eco1-src
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO1_DIR)/synth DESIGN_JSON=$(ECO1_DESIGN)
+
+# The ECO stage reruns when the content of the start layout or of its
+# scripts and constraints changes
+ECO1_INPUTS := flow/eco_rank.tcl flow/settings.tcl flow/setup.tcl flow/corners.tcl \
+  constraints/func.sdc constraints/shift.sdc constraints/test.sdc constraints/capture.sdc constraints/bist.sdc \
+  $(ECO1_START).def
+
+$(ECO1_PNR)/eco_rank.hash: $(ECO1_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@md5sum $(ECO1_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO1_PNR)/eco_rank.odb: $(ECO1_PNR)/eco_rank.hash $(ECO1_START).odb
+	@echo "layout stage eco_rank"
+	@export NUM_CORES=$(PNR_THREADS) RESULTS_DIR=$(ECO1_PNR) INPUT_DB=$(ECO1_START).odb \
+	  SDC_FILE=constraints/func.sdc && \
+	  /usr/bin/time -f "eco_rank %e s" -o $(ECO1_PNR)/eco_rank.time \
+	  $(PNR) -exit flow/eco_rank.tcl > $(ECO1_PNR)/eco_rank.log 2>&1 || \
+	  { tail -20 $(ECO1_PNR)/eco_rank.log; exit 1; }
+	@cat $(ECO1_PNR)/eco_rank.time
+	@sed -n '/^Spare cells used/,/^Nets changed/p;/^ECO result/,$$p' $(ECO1_PNR)/eco_rank.log
+
+$(ECO1_PNR)/final.def $(ECO1_PNR)/final.v: $(ECO1_PNR)/eco_rank.odb
+
+eco1-layout: $(ECO1_PNR)/eco_rank.odb
+
+# GDS and hand-off views of release 1.1
+eco1-gds: eco1-layout
+	$(MAKE) --no-print-directory gds GDS_DIR=$(ECO1_PNR) GDS_DEF=$(ECO1_PNR)/final.def
+
+eco1-handoff: eco1-gds
+	$(MAKE) --no-print-directory handoff GDS_DIR=$(ECO1_PNR) GDS_DEF=$(ECO1_PNR)/final.def \
+	  HANDOFF_DIR=$(ECO1_DIR)/handoff HANDOFF_DEF=$(ECO1_PNR)/final.def
+
+eco1: eco1-synth eco1-handoff
+
+.PHONY: eco1-src eco1-synth eco1-layout eco1-gds eco1-handoff eco1
+
+# Spare groups left whole after the ECO, the start of the next one
+eco1-spare-coverage:
+	@test -f "$(ECO1_PNR)/final.def" || { echo "spare-coverage FAIL: no layout $(ECO1_PNR)/final.def"; exit 1; }
+	@mkdir -p $(ECO1_OWN)
+	@DEF_FILE=$(ECO1_PNR)/final.def SPARE_GROUP_PATTERN='$(SPARE_GROUP_PATTERN)' SPARE_WHOLE_ONLY=1 \
+	  $(OPENROAD) -no_splash -exit scripts/spare_distance.tcl > $(ECO1_OWN)/spare_coverage.log 2>&1; \
+	status=$$?; \
+	grep -v "^\[INFO" $(ECO1_OWN)/spare_coverage.log | tail -n 14; \
+	grep -q "^spare-coverage REPORT" $(ECO1_OWN)/spare_coverage.log && [ $$status -eq 0 ] || \
+	  { echo "spare-coverage FAIL: the check did not finish"; exit 1; }
+
+.PHONY: eco1-spare-coverage
+
+# Release 1.0 as rebuilt here against its digests: netlist and DEF byte for
+# byte, the GDS without the dates in its headers
+RELEASE1_DIGESTS := eco/release-1.0.sha256
+
+release1-rebuilt:
+	@fail=0; \
+	while read -r expected path; do \
+	  case $$path in \
+	    *.gds) actual=$$($(GDS_PYTHON) scripts/gds_digest.py $$path | cut -d' ' -f1) ;; \
+	    *) actual=$$(sha256sum $$path | cut -d' ' -f1) ;; \
+	  esac; \
+	  if [ -n "$$actual" ] && [ "$$actual" = "$$expected" ]; then echo "  $$path: $${actual:0:16} as release 1.0"; \
+	  else echo "  $$path: $${actual:-unread} against $${expected:0:16}"; fail=1; fi; \
+	done < $(RELEASE1_DIGESTS); \
+	if [ $$fail -ne 0 ]; then echo "release1-rebuilt FAIL"; exit 1; fi; \
+	echo "release1-rebuilt PASS: netlist, DEF and GDS content equal release 1.0's"
+
+.PHONY: release1-rebuilt
