@@ -33,11 +33,14 @@ BIST_ARGS_random := +memory_start=random +seed=3
 BIST_ARGS_bank4 := +memory_start=ones +corrupt_macro=4
 BIST_ARGS_buffer1 := +memory_start=random +seed=5 +corrupt_macro=11
 
+# INFO's revision field of the netlist under test
+NETLIST_REVISION ?= 1
+
 bist-netlist:
 	@test -f "$(GATE_NETLIST)" || { echo "bist-netlist FAIL: no netlist $(GATE_NETLIST)"; exit 1; }
 	@mkdir -p $(OWN_CHECKS_DIR)/bist
 	@echo "bist-netlist on $(GATE_NETLIST)"
-	@$(foreach run,$(BIST_RUNS),$(call netlist_sim,$(GATE_NETLIST),bist_tb,$(OWN_CHECKS_DIR)/bist/$(run).log,$(BIST_ARGS_$(run)));)
+	@$(foreach run,$(BIST_RUNS),$(call netlist_sim,$(GATE_NETLIST),bist_tb,$(OWN_CHECKS_DIR)/bist/$(run).log,$(BIST_ARGS_$(run)) +revision=$(NETLIST_REVISION));)
 	@failed=""; maps=""; \
 	for run in $(BIST_RUNS); do \
 	  log=$(OWN_CHECKS_DIR)/bist/$$run.log; \
