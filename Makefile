@@ -26,11 +26,15 @@ CI_DIR        := build/ci
 # Checks of every landing, in this order
 ci: export SYNTH_THREADS = 4
 ci:
-	scripts/run_checks.sh signoff-function unit flow-ci equiv-placed early-placed check_plan check-scan-placed scan-shift
+	scripts/run_checks.sh signoff-function eco1-function unit flow-ci equiv-placed early-placed check_plan check-scan-placed scan-shift
 
 # RTL and testbench
 signoff-function:
 	signoff run signoff/shingle.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
+
+# The release 1.1 RTL and bench, patched in a copy
+eco1-function: eco1-src
+	signoff run signoff/shingle_eco1.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/eco1-function
 
 # Synthesis through global placement. The stages stop at an untimed port or
 # endpoint, a constraint that matches nothing, an illegal macro or an
@@ -50,12 +54,15 @@ early: $(PNR_DIR)/7_detail_place.def
 	signoff run signoff/shingle.toml -j $(SIGNOFF_CORES) --early $<
 
 # Sign-off: every result rebuilt to GDS, then the sign-off command and the
-# project's own checks on the final layout
+# project's own checks on the final layout. Release 1.0 is rebuilt first and
+# held to its digests, then the release 1.1 ECO is made on its layout, and
+# each release is signed off.
 SIGNOFF_OUT ?= build/signoff/shingle
 
 signoff: export SYNTH_THREADS = 8
 signoff:
-	scripts/run_checks.sh route gds handoff signoff-run signoff-scripts check-scan-final scan-shift-final
+	scripts/run_checks.sh route gds handoff release1-rebuilt eco1 signoff-run eco1-signoff-run \
+	  signoff-scripts check-scan-final scan-shift-final eco1-scripts
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
 SIGNOFF_FLAGS ?=
@@ -69,4 +76,4 @@ check-scan-final: $(PNR_DIR)/final.def
 scan-shift-final: $(PNR_DIR)/final.v
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$<
 
-.PHONY: all ci signoff signoff-run check-scan-final scan-shift-final signoff-function flow-ci early-placed early check-scan-placed
+.PHONY: all ci eco1-function signoff signoff-run check-scan-final scan-shift-final signoff-function flow-ci early-placed early check-scan-placed

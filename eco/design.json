@@ -39,6 +39,7 @@
       "+test=accumulate",
       "+test=peaks",
       "+test=ranks",
+      "+test=rank_limit",
       "+test=resets",
       "+test=soft_reset_sweep",
       "+test=spi",

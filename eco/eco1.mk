@@ -28,28 +28,29 @@ eco1-synth: eco1-src
 
 # The ECO stage reruns when the content of the start layout or of its
 # scripts and constraints changes
-ECO1_INPUTS := flow/eco_rank.tcl flow/settings.tcl flow/setup.tcl flow/corners.tcl \
+ECO1_INPUTS := flow/eco1.tcl flow/settings.tcl flow/setup.tcl flow/corners.tcl \
   constraints/func.sdc constraints/shift.sdc constraints/test.sdc constraints/capture.sdc constraints/bist.sdc \
+  constraints/scan_enable.sdc \
   $(ECO1_START).def
 
-$(ECO1_PNR)/eco_rank.hash: $(ECO1_INPUTS) FORCE
+$(ECO1_PNR)/eco1.hash: $(ECO1_INPUTS) FORCE
 	@mkdir -p $(@D)
 	@md5sum $(ECO1_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(ECO1_PNR)/eco_rank.odb: $(ECO1_PNR)/eco_rank.hash $(ECO1_START).odb
-	@echo "layout stage eco_rank"
+$(ECO1_PNR)/eco1.odb: $(ECO1_PNR)/eco1.hash $(ECO1_START).odb
+	@echo "layout stage eco1"
 	@export NUM_CORES=$(PNR_THREADS) RESULTS_DIR=$(ECO1_PNR) INPUT_DB=$(ECO1_START).odb \
 	  SDC_FILE=constraints/func.sdc && \
-	  /usr/bin/time -f "eco_rank %e s" -o $(ECO1_PNR)/eco_rank.time \
-	  $(PNR) -exit flow/eco_rank.tcl > $(ECO1_PNR)/eco_rank.log 2>&1 || \
-	  { tail -20 $(ECO1_PNR)/eco_rank.log; exit 1; }
-	@cat $(ECO1_PNR)/eco_rank.time
-	@sed -n '/^Spare cells used/,/^Nets changed/p;/^ECO result/,$$p' $(ECO1_PNR)/eco_rank.log
+	  /usr/bin/time -f "eco1 %e s" -o $(ECO1_PNR)/eco1.time \
+	  $(PNR) -exit flow/eco1.tcl > $(ECO1_PNR)/eco1.log 2>&1 || \
+	  { tail -20 $(ECO1_PNR)/eco1.log; exit 1; }
+	@cat $(ECO1_PNR)/eco1.time
+	@sed -n '/^Spare cells used/,/^Nets changed/p;/^ECO result/,$$p' $(ECO1_PNR)/eco1.log
 
-$(ECO1_PNR)/final.def $(ECO1_PNR)/final.v: $(ECO1_PNR)/eco_rank.odb
+$(ECO1_PNR)/final.def $(ECO1_PNR)/final.v: $(ECO1_PNR)/eco1.odb
 
-eco1-layout: $(ECO1_PNR)/eco_rank.odb
+eco1-layout: $(ECO1_PNR)/eco1.odb
 
 # GDS and hand-off views of release 1.1
 eco1-gds: eco1-layout
@@ -94,3 +95,48 @@ release1-rebuilt:
 	echo "release1-rebuilt PASS: netlist, DEF and GDS content equal release 1.0's"
 
 .PHONY: release1-rebuilt
+
+# Sign-off of release 1.1
+eco1-signoff-run:
+	signoff run signoff/shingle_eco1.toml -j 8 --out $(ECO1_SIGNOFF) $(SIGNOFF_FLAGS)
+
+# The project's own checks on the release 1.1 netlist and layout, with the
+# chain report of the release 1.0 stitch, which the ECO leaves as it is
+ECO1_SCRIPTS := bist-netlist reset-x power-idle gate-share spare-distance eco1-spare-coverage eco1-gds-xor \
+  fill-coverage clock-gates check_scan scan-shift
+
+eco1-scripts: export CHECKS_DIR = $(ECO1_DIR)/checks
+eco1-scripts: export OWN_CHECKS_DIR = $(ECO1_OWN)
+eco1-scripts: export GATE_NETLIST = $(ECO1_PNR)/final.v
+eco1-scripts: export LAYOUT_DEF = $(ECO1_PNR)/final.def
+eco1-scripts: export CHECK_DEF = $(ECO1_PNR)/final.def
+eco1-scripts: export SIGNOFF_OUT = $(ECO1_SIGNOFF)
+eco1-scripts: export SCAN_NETLIST = $(ECO1_PNR)/final.v
+eco1-scripts: export SCAN_REPORT = build/pnr/scan_chains.rpt
+eco1-scripts: export SCAN_LOG = $(ECO1_DIR)/scan_shift.log
+eco1-scripts: export NETLIST_REVISION = 2
+eco1-scripts:
+	scripts/run_checks.sh $(ECO1_SCRIPTS)
+
+.PHONY: eco1-signoff-run eco1-scripts
+
+# Pictures of the changed nets and the spare cells used
+ECO1_PICTURES := doc/eco1_rank.png doc/eco1_scan_enable.png
+
+$(ECO1_PICTURES) &: $(ECO1_PNR)/eco1.odb flow/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(ECO1_PNR)/final.def CHANGES_FILE=$(ECO1_PNR)/eco1.changes \
+	  IMAGE_PREFIX=doc/eco1 IMAGE_WIDTH=800 $(OPENROAD) -gui flow/eco_picture.tcl > $(ECO1_PNR)/picture.log 2>&1
+
+eco1-picture: $(ECO1_PICTURES)
+
+.PHONY: eco1-picture
+
+# Release 1.1 against 1.0 in the GDS, fill included: only Metal1 to Metal5,
+# their fill and Via1 to Via4 may differ
+ECO1_METAL_LAYERS := 8/0 8/22 10/0 10/22 30/0 30/22 50/0 50/22 67/0 67/22 19/0 29/0 49/0 66/0
+
+eco1-gds-xor:
+	@$(GDS_PYTHON) scripts/gds_layer_xor.py --before build/pnr/shingle.gds --after $(ECO1_PNR)/shingle.gds \
+	  --may-differ $(ECO1_METAL_LAYERS)
+
+.PHONY: eco1-gds-xor

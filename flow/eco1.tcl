@@ -1,4 +1,5 @@
-# Release 1.1 metal ECO of shingle: RANK held at the median or below, INFO revision 2
+# Release 1.1 metal ECO of shingle: RANK held at the median or below, INFO
+# revision 2, and scan_en delayed for hold
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corners.tcl]
@@ -9,9 +10,18 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 set reach_um [expr {[info exists ::env(ECO_SPARE_REACH)] ? $::env(ECO_SPARE_REACH) : $SPARE_LIMIT}]
 set eco_prefix eco1_
 
-# Timing of the release 1.0 layout, from its own parasitics
+# Timing of the release 1.0 layout, from its own parasitics. Beside the four
+# modes, scan_en is timed as it changes between shift and capture.
 set base [file rootname $::env(INPUT_DB)]
 add_routed_scenes
+set_mode scan_enable
+read_sdc constraints/scan_enable.sdc
+set_propagated_clock [all_clocks]
+foreach {corner libraries} [list slow $LIB_FILES typ $TYP_LIB_FILES fast $FAST_LIB_FILES] {
+  define_scene scan_enable_$corner -mode scan_enable -liberty $libraries
+  lappend scene_corners scan_enable_$corner $corner
+}
+set_mode func
 read_routed $base
 report_corners "Release 1.0 layout"
 
@@ -285,10 +295,11 @@ set address_zero_net [$bit9_pin getNet]
 # A spare is free while every input sits on a tie cell. The change takes the
 # nearest group with a free spare of every kind it needs, so that it leaves
 # the other groups whole, and none beyond reach.
-proc free_spares {} {
+proc free_spares {x y} {
   set spares {}
   foreach inst [$::block getInsts] {
     if {![regexp {^(spare_\d+_\d+)_(inv|nand2|nor2|a21oi|mux2)_\d+$} [$inst getName] -> group kind]} continue
+    if {[dict exists $::taken [$inst getName]]} continue
     set free 1
     foreach pin [$inst getITerms] {
       if {![$pin isInputSignal]} continue
@@ -299,16 +310,15 @@ proc free_spares {} {
       }
     }
     if {$free} {
-      lassign [centre $inst] x y
-      dict set spares $group $kind [list $inst [expr {hypot($x - $::rank_x, $y - $::rank_y)}]]
+      lassign [centre $inst] cell_x cell_y
+      dict set spares $group $kind [list $inst [expr {hypot($cell_x - $x, $cell_y - $y)}]]
     }
   }
   return $spares
 }
-proc take_group {kinds} {
+proc take_group {kinds x y reach what} {
   set best {}
-  dict for {group cells} [free_spares] {
-    if {[llength [dict keys $cells]] == 0} continue
+  dict for {group cells} [free_spares $x $y] {
     set distance 0
     foreach kind $kinds {
       if {![dict exists $cells $kind]} {
@@ -322,14 +332,14 @@ proc take_group {kinds} {
       set best [list $group $distance $cells]
     }
   }
-  if {$best eq {} || [lindex $best 1] > $::reach_um * $::dbu} {
-    error "no spare group with a free [join $kinds {, }] within $::reach_um um of the RANK register"
+  if {$best eq {} || [lindex $best 1] > $reach * $::dbu} {
+    error "no spare group with a free [join $kinds {, }] within $reach um of $what"
   }
   lassign $best group distance cells
   set taken {}
   foreach kind $kinds {
     dict set taken $kind [lindex [dict get $cells $kind] 0]
-    dict set ::taken [[lindex [dict get $cells $kind] 0] getName] [list $group [lindex [dict get $cells $kind] 1]]
+    dict set ::taken [[lindex [dict get $cells $kind] 0] getName] [list $group [lindex [dict get $cells $kind] 1] $what]
   }
   return $taken
 }
@@ -349,7 +359,7 @@ proc tie_net_of {inst} {
 # bit 3 is 0, bit 2 is x, and bits 1 and 0 pass only without x. Bit 0 goes
 # through a NAND and the AND-OR-invert, whose B1 stays tied low, since the
 # group has one inverter and one mux.
-set spare [take_group {nor2 inv mux2 nand2 a21oi}]
+set spare [take_group {nor2 inv mux2 nand2 a21oi} $rank_x $rank_y $reach_um "the RANK register"]
 set tie_low [tie_net_of [dict get $spare a21oi]]
 
 proc data_net {bit} {
@@ -420,6 +430,52 @@ rewire_pin [dict get $rank_pins 0] $bit0
 rewire_pin $bit8_pin $address_zero_net
 rewire_pin $bit9_pin $below_two_net
 
+# Scan enable delay
+# The pad drives scan_en into its tree at once. A change at the test clock
+# edge, which the tester's input budget allows, then reaches the scan flops
+# and clock gates ahead of their clock, and 1.0 misses hold by up to 1.9 ns
+# at the slow corner. A chain through whole spare groups near the pad delays
+# it. In each group the mux passes the signal and the four other gates
+# invert it, so the chain keeps its polarity.
+set scan_enable_groups 5
+set chain_kinds {mux2 a21oi nor2 nand2 inv}
+set chain_inputs {mux2 {A0} a21oi {A1 A2} nor2 {A B} nand2 {A B} inv {A}}
+set chain_reach [expr {2 * $SPARE_PITCH}]
+set scan_enable_pad {}
+foreach pin [[[$block findBTerm $SCAN_ENABLE_PORT] getNet] getITerms] {
+  if {[[[$pin getInst] getMaster] isPad]} {
+    set scan_enable_pad [$pin getInst]
+  }
+}
+if {$scan_enable_pad eq {}} {
+  error "no pad on $SCAN_ENABLE_PORT"
+}
+set scan_enable_root [[$scan_enable_pad findITerm p2c] getNet]
+set chain_input [new_net scan_enable_0]
+rewire $scan_enable_pad p2c $chain_input
+lassign [centre $scan_enable_pad] cursor_x cursor_y
+set signal $chain_input
+set stage 0
+for {set group 0} {$group < $scan_enable_groups} {incr group} {
+  set cells [take_group $chain_kinds $cursor_x $cursor_y $chain_reach "the scan_en chain"]
+  foreach kind $chain_kinds {
+    set inst [dict get $cells $kind]
+    foreach input [dict get $chain_inputs $kind] {
+      rewire $inst $input $signal
+    }
+    incr stage
+    set output [expr {$group == $scan_enable_groups - 1 && $kind eq [lindex $chain_kinds end]
+      ? $scan_enable_root : [new_net scan_enable_$stage]}]
+    rewire $inst [expr {$kind eq "mux2" ? "X" : "Y"}] $output
+    set signal $output
+  }
+  lassign [centre [dict get $cells inv]] cursor_x cursor_y
+}
+if {[truth_table $scan_enable_root [dict create [$chain_input getName] 0]] != 2} {
+  error "the scan_en chain does not pass scan_en unchanged"
+}
+puts "Scan enable: [$scan_enable_pad getName] drives $stage spare gates in $scan_enable_groups groups ahead of [$scan_enable_root getName]"
+
 # The new write path against the new rule, bit by bit
 dict for {bit pin} $rank_pins {
   set table [truth_table [$pin getNet] $write_data]
@@ -444,9 +500,9 @@ foreach net [$block getNets] {
 global_route -end_incremental
 
 puts "Spare cells used:"
-puts [format "  %-28s %-14s %10s" cell group "distance"]
+puts [format "  %-24s %-12s %10s  %s" cell group distance from]
 dict for {name place} $taken {
-  puts [format "  %-28s %-14s %7s um" $name [lindex $place 0] [um [lindex $place 1]]]
+  puts [format "  %-24s %-12s %7s um  %s" $name [lindex $place 0] [um [lindex $place 1]] [lindex $place 2]]
 }
 puts "Nets changed: [llength $changed]"
 foreach name $changed {
@@ -456,7 +512,7 @@ foreach name $changed {
 
 set_thread_count $DETAILED_ROUTE_THREADS
 detailed_route -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER \
-  -output_drc $RESULTS_DIR/eco_rank_drc.rpt -droute_end_iter $DETAILED_ROUTE_END_ITER -verbose 1
+  -output_drc $RESULTS_DIR/eco1_drc.rpt -droute_end_iter $DETAILED_ROUTE_END_ITER -verbose 1
 set_thread_count $::env(NUM_CORES)
 puts "Router violations: [detailed_route_num_drvs]"
 
@@ -479,17 +535,48 @@ if {$differences > 0} {
   error "the ECO changed $differences cells"
 }
 
-write_db $RESULTS_DIR/eco_rank.odb
+# Changed nets, spares used and changed registers, for the pictures, with an
+# area round each change
+proc area_of {insts} {
+  set xs [concat {*}[lmap inst $insts {list [[$inst getBBox] xMin] [[$inst getBBox] xMax]}]]
+  set ys [concat {*}[lmap inst $insts {list [[$inst getBBox] yMin] [[$inst getBBox] yMax]}]]
+  set margin [expr {30 * $::dbu}]
+  return [lmap value [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] \
+    [expr {[tcl::mathfunc::min {*}$ys] - $margin}] [expr {[tcl::mathfunc::max {*}$xs] + $margin}] \
+    [expr {[tcl::mathfunc::max {*}$ys] + $margin}]] {um $value}]
+}
+set registers [concat [lmap bit {0 1 2 3} {register_bit u_core/u_ctrl_regs/rank_q $bit}] \
+  [lmap bit {8 9} {register_bit u_core/u_ctrl_regs/rd_data_q $bit}]]
+set rank_cells $registers
+set chain_cells [list $scan_enable_pad]
+dict for {name place} $taken {
+  if {[lindex $place 2] eq "the RANK register"} {
+    lappend rank_cells [$block findInst $name]
+  } else {
+    lappend chain_cells [$block findInst $name]
+  }
+}
+set changes [open $RESULTS_DIR/eco1.changes w]
+puts $changes [list nets [lmap name $changed {
+  if {[llength [[$block findNet $name] getITerms]] < 2} continue
+  set name
+}]]
+puts $changes [list spares [dict keys $taken]]
+puts $changes [list registers [lmap inst $registers {$inst getName}]]
+puts $changes [list areas [list rank [area_of $rank_cells] scan_enable [area_of $chain_cells]]]
+close $changes
+
+write_db $RESULTS_DIR/eco1.odb
 write_db $RESULTS_DIR/final.odb
 write_def $RESULTS_DIR/final.def
 write_verilog $RESULTS_DIR/final.v
 
 # Checks of the changed layout
-drt::check_drc -output_file $RESULTS_DIR/eco_rank_check.rpt
-set drc_file [open $RESULTS_DIR/eco_rank_check.rpt]
+drt::check_drc -output_file $RESULTS_DIR/eco1_check.rpt
+set drc_file [open $RESULTS_DIR/eco1_check.rpt]
 puts "Router's check: [regexp -all {violation type} [read $drc_file]] violations"
 close $drc_file
-check_antennas -report_file $RESULTS_DIR/eco_rank_antenna.rpt
+check_antennas -report_file $RESULTS_DIR/eco1_antenna.rpt
 
 # Timing of the changed layout, every mode and corner, and of the paths
 # through the changed nets
@@ -502,16 +589,34 @@ set through [get_nets [lmap name $changed {
   set name
 }]]
 set changed_paths [worst_slacks $through]
+set negative {}
+dict for {scene slacks} $after {
+  dict for {kind slack} $slacks {
+    if {$slack ne "-" && $slack < 0} {
+      lappend negative "$scene $kind $slack"
+    }
+  }
+}
 puts "ECO result: [dict size $taken] spare cells used, [llength $changed] nets changed, no cell added, removed, moved or resized"
-puts [format "  %-12s %9s %9s %9s %9s %13s %13s" scene setup after hold after "changed setup" "changed hold"]
+proc ns {value} {
+  return [expr {$value eq "-" ? "-" : [format %.3f $value]}]
+}
+puts [format "  %-18s %9s %9s %9s %9s %13s %13s" scene setup after hold after "changed setup" "changed hold"]
 foreach {scene corner} $scene_corners {
-  puts [format "  %-12s %9.3f %9.3f %9.3f %9.3f %13s %13s" $scene \
-    [dict get $before $scene max] [dict get $after $scene max] \
-    [dict get $before $scene min] [dict get $after $scene min] \
-    [dict get $changed_paths $scene max] [dict get $changed_paths $scene min]]
+  puts [format "  %-18s %9s %9s %9s %9s %13s %13s" $scene \
+    [ns [dict get $before $scene max]] [ns [dict get $after $scene max]] \
+    [ns [dict get $before $scene min]] [ns [dict get $after $scene min]] \
+    [ns [dict get $changed_paths $scene max]] [ns [dict get $changed_paths $scene min]]]
 }
 report_checks -path_delay max -through $through -scenes slow -format full_clock_expanded \
-  -fields {slew cap input_pins fanout} -digits 3 > $RESULTS_DIR/eco_rank.rpt
+  -fields {slew cap input_pins fanout} -digits 3 > $RESULTS_DIR/eco1.rpt
 report_checks -path_delay min -through $through -scenes fast -format full_clock_expanded \
-  -fields {slew cap input_pins fanout} -digits 3 >> $RESULTS_DIR/eco_rank.rpt
-report_check_types -violators -max_slew -max_capacitance -max_fanout >> $RESULTS_DIR/eco_rank.rpt
+  -fields {slew cap input_pins fanout} -digits 3 >> $RESULTS_DIR/eco1.rpt
+foreach scene {scan_enable_slow scan_enable_fast} {
+  report_checks -path_delay min_max -from [get_ports $SCAN_ENABLE_PORT] -scenes $scene \
+    -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 3 >> $RESULTS_DIR/eco1.rpt
+}
+report_check_types -violators -max_slew -max_capacitance -max_fanout >> $RESULTS_DIR/eco1.rpt
+if {$negative ne {}} {
+  error "negative slack after the ECO: [join $negative {, }]"
+}

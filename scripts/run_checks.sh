@@ -5,11 +5,12 @@ set -uo pipefail
 passed=0
 failed=0
 failed_names=()
-mkdir -p build/checks
+checks_dir=${CHECKS_DIR:-build/checks}
+mkdir -p "$checks_dir"
 begin=$(date +%s)
 
 for target in "$@"; do
-  log="build/checks/${target}.log"
+  log="${checks_dir}/${target}.log"
   start=$(date +%s)
   if make --no-print-directory "$target" >"$log" 2>&1; then
     status=PASS

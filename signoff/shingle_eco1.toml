@@ -70,6 +70,11 @@ sdc = ["constraints/capture.sdc"]
 name = "bist"
 sdc = ["constraints/bist.sdc"]
 
+# scan_en free, as it changes between shift and capture
+[[mode]]
+name = "scan_enable"
+sdc = ["constraints/scan_enable.sdc"]
+
 # Power and IR drop are taken over the worst case of the workload run: a fuse
 # pass while a frame streams out, whose window the run prints
 [power]
@@ -92,6 +97,16 @@ lef = [
   "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
   "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef",
 ]
+
+# The test modes' port budget of the limits, which name shift and capture
+# only, for the scan enable mode
+[[timing.port]]
+name = "*"
+modes = ["scan_enable"]
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 50.0]
+driver = "sg13g2_buf_4"
+load_ff = 10000
 
 [[timing.macro_pin]]
 name = ["u_pad_out_clk/pad", "u_pad_out_valid/pad", "u_pad_out_frame/pad", "g_out_data*u_pad/pad", "u_pad_shot_start/pad", "u_pad_laser_trig/pad", "u_pad_spi_miso/pad"]

@@ -163,12 +163,15 @@ module bist_tb;
     longint bist_cycles;
     longint release_cycle;
     bit sweep_seen;
+    int revision;
 
     corrupt_macro = -1;
+    revision = 1;
     sweep_seen = 1'b0;
     void'($value$plusargs("memory_start=%s", memory_start));
     void'($value$plusargs("seed=%d", memory_seed));
     void'($value$plusargs("corrupt_macro=%d", corrupt_macro));
+    void'($value$plusargs("revision=%d", revision));
     expected_map = (corrupt_macro >= 0) ? (1 << corrupt_macro) : 0;
     if (memory_start != "ones" && memory_start != "random") fail({"unknown memory start ", memory_start});
     $display("NOTE macros start at %s, seed %0d", memory_start, memory_seed);
@@ -188,7 +191,7 @@ module bist_tb;
     rst_n = 1'b1;
     repeat (8) @(posedge clk);
     expect_register(REG_ID, 'h5348, "ID");
-    expect_register(REG_INFO, 'h0100 | GROUPS, "INFO");
+    expect_register(REG_INFO, (revision << 8) | GROUPS, "INFO");
 
     // BIST from soft reset
     reg_write(REG_CTRL, CTRL_SOFT_RESET);
