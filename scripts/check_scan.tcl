@@ -342,6 +342,45 @@ dict for {inst chains} $scan_flops {
 }
 check [expr {$loose eq {}}] "every scan flop cleared by rst_n alone in shift, or never: $unreset never, [llength $loose] others [lrange $loose 0 4]"
 
+# Polarity with which a gate passes the signal on one of its inputs, when
+# each other input is on the same net or on a tie cell, as in a delay chain
+# of spare gates; empty for any other gate
+proc passes_from {pin} {
+  set inst [$pin getInst]
+  set function [cell_function $inst]
+  if {$function eq {}} {
+    return {}
+  }
+  set net [$pin getNet]
+  set results {}
+  foreach value {0 1} {
+    set values {}
+    foreach other [$inst getITerms] {
+      if {![$other isInputSignal]} continue
+      set name [[$other getMTerm] getName]
+      if {[$other getNet] eq $net} {
+        dict set values $name $value
+        continue
+      }
+      set driver [expr {[$other getNet] eq "NULL" ? "NULL" : [driver_of [$other getNet]]}]
+      if {$driver eq "NULL"} {
+        return {}
+      }
+      switch -glob -- [[[$driver getInst] getMaster] getName] {
+        sg13g2_tielo* {dict set values $name 0}
+        sg13g2_tiehi* {dict set values $name 1}
+        default {return {}}
+      }
+    }
+    lappend results [evaluate $function $values]
+  }
+  switch -- $results {
+    {0 1} {return 0}
+    {1 0} {return 1}
+  }
+  return {}
+}
+
 # Scan enable tree: buffered to the fanout limit, on every scan flop
 set level [list [pad_core_net $SCAN_ENABLE_PORT]]
 set widest 0
@@ -358,7 +397,7 @@ while {$level ne {} && $depth < 200} {
       # An antenna diode loads the net but is no fanout
       if {[[$inst getMaster] getName] eq $::ANTENNA_DIODE} continue
       incr loads
-      if {[polarity_of $inst] ne {}} {
+      if {[polarity_of $inst] ne {} || [passes_from $pin] ne {}} {
         lappend next [output_net $inst]
       } elseif {[[$pin getMTerm] getName] eq "SCE" && [dict exists $scan_flops $inst]} {
         incr enabled
@@ -369,7 +408,8 @@ while {$level ne {} && $depth < 200} {
       set widest_net [$net getName]
     }
   }
-  set level $next
+  # A gate with two inputs on one net appears twice
+  set level [lsort -unique $next]
   incr depth
 }
 check [expr {$widest <= $plan_enable_fanout}] "$SCAN_ENABLE_PORT tree of $depth levels, at most $widest loads a net ($widest_net, limit $plan_enable_fanout)"

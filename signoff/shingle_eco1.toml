@@ -112,11 +112,12 @@ load_ff = 10000
 name = ["u_pad_out_clk/pad", "u_pad_out_valid/pad", "u_pad_out_frame/pad", "g_out_data*u_pad/pad", "u_pad_shot_start/pad", "u_pad_laser_trig/pad", "u_pad_spi_miso/pad"]
 reason = "each output pad drives the 10 pF board load, above its Liberty max_capacitance (2.1 to 6.5 pF over the corners) and inside its delay tables, which reach 15 pF"
 
-# In the scan modes rst_n drives every clear directly, with the synchronizers bypassed
+# In the scan modes, scan_en's own among them, rst_n drives every clear
+# directly, with the synchronizers bypassed
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-modes = ["shift", "capture"]
+modes = ["shift", "capture", "scan_enable"]
 reason = "test mode bypasses the reset synchronizers, and the tester changes rst_n only while the test clock is stopped"
 
 [[crossing]]
