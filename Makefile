@@ -62,7 +62,7 @@ SIGNOFF_OUT ?= build/signoff/shingle
 signoff: export SYNTH_THREADS = 8
 signoff:
 	scripts/run_checks.sh route gds handoff release1-rebuilt eco1 signoff-run eco1-signoff-run \
-	  signoff-scripts check-scan-final scan-shift-final eco1-scripts
+	  signoff-scripts check-scan-final scan-shift-final eco1-scripts scan-enable-tree
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
 SIGNOFF_FLAGS ?=

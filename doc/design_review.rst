@@ -188,3 +188,39 @@ The first full sign-off pass raised three more cases, checked the same way.
      - The interface specification now states it. In test mode the frame logic takes the first 32 clk edges after rst_n as one frame from spi_mosi, whatever spi_cs_n, and then stops until rst_n. Leaving test mode with spi_cs_n high returns it to reset at once.
      - ``+test=spi`` test mode sessions (a write and a read clocked by clk with spi_cs_n high, no second frame, functional SPI right after test_mode falls)
      - passes on RTL and on the final netlist (closing pass)
+
+Release 1.0 review
+==================
+
+Reading release 1.0 against the requirements raised one functional fault and
+two gaps in sign-off. Release 1.1 carries the fixes as a metal ECO on 1.0's
+routed database (Shingle-LHF specification, Release 1.1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 26 21 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - E1
+     - RANK kept any value up to GROUPS - 1. At RANK = 9 a fused bin is the largest of the ten groups, so a pulse from another lidar in one group only survives into the fused histogram and can take a peak slot, against the requirement that the fuser keeps the median or a lower rank.
+     - serious
+     - A RANK write above (GROUPS - 1) / 2 stores (GROUPS - 1) / 2. Made in metal with one spare group beside the register; INFO's revision reads 2 by swapping two existing address decodes, so software tells the parts apart.
+     - ``+test=rank_limit`` (RANK 0 to 15 read back, interference in 1, 5 and 6 groups at RANK 15 against RANK 4), ``+test=ranks``, the ECO stage's check of the write path for all 16 values, sign-off equiv and rtl against the patched RTL
+     - passes on the patched RTL and, in sign-off, on the release 1.1 netlists; the patched bench fails on the 1.0 RTL
+   * - E2
+     - scan_en is a constant in both scan modes, so its tree and its change between shift and capture were never timed. With the tester's input budget (0 to 18 ns after the test clock edge) a change at the edge reaches the scan flops and clock gates ahead of their clock: hold misses by up to 1.94 ns at the slow corner and 0.90 ns at the fast one in the flow's timing of 1.0.
+     - serious
+     - A sign-off mode ``scan_enable`` times scan_en free against the 25 MHz test clock. Release 1.1 delays scan_en behind its pad through 25 gates of five whole spare groups. Release 1.0 keeps the miss, and the integration notes ask 1.0 testers to change scan_en at least 2 ns after the edge.
+     - sign-off slack in mode ``scan_enable`` at three corners (release 1.1), ``make check_scan`` (scan_en reaches every scan flop through the chain), scan shift on the final netlist
+     - passes on release 1.1; on release 1.0 the mode fails hold
+   * - E3
+     - The kit's extra DRC rules had never run on a final GDS, because a release of over 10,000 cells leaves them out.
+     - minor
+     - The extra rules run once on the release 1.1 GDS, with each marker class fixed at its cause or listed with its reason.
+     - sign-off drc with ``extra_rules`` on, its own output folder
+     - run record of the extra rules

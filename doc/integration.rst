@@ -459,7 +459,11 @@ Test
 ====
 
 test_mode and scan_en are tied low on the board. The tester drives both,
-with clk at 25 MHz for every clock inside the chip.
+with clk at 25 MHz for every clock inside the chip. scan_en may change
+anywhere from the rising edge of clk to 18 ns after it. Release 1.0 parts
+need it to change at least 2 ns after the edge, because their scan enable
+tree reaches the scan flops ahead of the clock and misses hold by up to
+1.93 ns (slow corner). Release 1.1 meets hold over the whole window.
 
 .. list-table::
    :header-rows: 1

@@ -314,8 +314,8 @@ bits of STATUS show datapath state and follow the datapath reset.
    * - 0x01
      - INFO
      - RO
-     - 0x010A
-     - [3:0] GROUPS, [15:8] revision (1).
+     - 0x020A
+     - [3:0] GROUPS, [15:8] revision: 2 on release 1.1, 1 on release 1.0.
    * - 0x02
      - CTRL
      - RW
@@ -365,7 +365,7 @@ bits of STATUS show datapath state and follow the datapath reset.
      - RANK
      - RW
      - 4 ((GROUPS - 1) / 2)
-     - [3:0] position kept by the fuser, 0 for the smallest. Values of GROUPS or more are stored as GROUPS - 1.
+     - [3:0] position kept by the fuser, 0 for the smallest. Values above (GROUPS - 1) / 2 are stored as (GROUPS - 1) / 2, so a write of 15 reads back 4 at GROUPS = 10. Release 1.0 kept any value up to GROUPS - 1 and stored GROUPS or more as GROUPS - 1, so there a write of 15 reads back 9.
    * - 0x0E
      - MIN_SEP
      - RW

@@ -906,3 +906,74 @@ catches a runaway netlist, because synthesis options by themselves can shift the
 count by half, and the size itself is judged from the per-unit counts. The
 ceiling and the outline (die area at most 7,774,496 um2) became locked limits at
 RTL freeze.
+
+Release 1.1
+===========
+
+Release 1.0 let RANK hold any position up to GROUPS - 1. At RANK = 9 a fused
+bin is the largest of the ten groups, so a pulse from another lidar that
+reached a single group survives into the fused histogram and can take a peak
+slot, which is exactly what the order statistic is there to prevent.
+Release 1.1 limits RANK to the lower median: a write of a value above
+(GROUPS - 1) / 2 stores (GROUPS - 1) / 2, which is 4 at GROUPS = 10. Any
+interference in fewer than GROUPS - 4 groups then drops out of every bin, as
+at the default rank. The reset value stays 4, and every other register and
+timing is unchanged.
+
+The change is made as a metal respin would make it, on release 1.0's routed
+database, with the spare-cell groups that the flow placed for this purpose.
+No cell is added, removed, moved or resized, and TopMetal1, TopMetal2 and
+their vias stay as they are, so the power grid and pad masks are reused.
+The RTL and bench changes stand as one patch in ``eco/``, and the committed
+RTL still builds release 1.0.
+
+Write path
+----------
+
+In 1.0 each RANK bit is held by a mux whose other input carries the written
+value through the old clamp. The ECO feeds those inputs from one spare group
+next to the register instead. With x = WR_DATA[3] | WR_DATA[2], the value 4
+or above:
+
+========= =========================== ==========================
+RANK bit   new value                   spare cells
+========= =========================== ==========================
+3          0                           the group's tie cell
+2          x                           NOR2 and inverter
+1          WR_DATA[1] when x is 0       mux, x as select
+0          WR_DATA[0] when x is 0       NAND2 and AND-OR-invert
+========= =========================== ==========================
+
+The old clamp gates stay in place without loads.
+
+Telling the parts apart
+-----------------------
+
+INFO's revision field reads 2 on release 1.1 and 1 on release 1.0. The read
+word's bit 8 took the decode of addresses 0 and 1 (ID and INFO both set it)
+and bit 9 the decode of address 0 (ID alone). The two decodes already exist
+in the read mux, so the ECO only swaps them on two gate inputs, and INFO then
+reads 0x020A while ID stays 0x5348. Software that cannot read INFO can also
+write RANK with 15 and read it back: 1.1 returns 4 and 1.0 returns 9.
+
+Scan enable
+-----------
+
+Release 1.0's scan_en pad drives the enable tree directly, and scan_en was
+timed in neither scan mode, where it is a constant. With the tester's input
+budget (a change anywhere from 0 to 18 ns after the test clock edge) a change
+at the edge reaches the scan flops and clock gates ahead of their clock and
+misses hold by up to 1.93 ns at the slow corner. Release 1.1 delays scan_en
+right behind its pad through a chain of five whole spare groups along the
+north edge, 25 gates in all. In each group the mux passes the signal and the
+other four gates invert it, so the chain keeps its polarity. It adds about
+2.9 ns at the slow corner and 1.1 ns at the fast one, and leaves more than
+9 ns of setup margin at 25 MHz.
+
+Spares left
+-----------
+
+The two changes use six of the 111 spare groups, so the next ECO starts with
+105 whole groups. Around the RANK register and along the north edge the
+nearest whole group is then farther than 150 um for some flops, which the
+run record of the ECO lists.

@@ -140,3 +140,25 @@ eco1-gds-xor:
 	  --may-differ $(ECO1_METAL_LAYERS)
 
 .PHONY: eco1-gds-xor
+
+# scan_en against the test clock in both releases, on the sign-off command's
+# layouts and parasitics: slack, largest net and worst slew at the SCE pins.
+# A report; release 1.0 misses hold here, which release 1.1 mends.
+SCAN_ENABLE_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+RELEASE1_SIGNOFF    := build/signoff/shingle
+
+scan-enable-tree:
+	@mkdir -p $(ECO1_OWN)/scan_enable
+	@for release in 1.0:$(RELEASE1_SIGNOFF) 1.1:$(ECO1_SIGNOFF); do \
+	  for corner in $(SCAN_ENABLE_CORNERS); do \
+	    log=$(ECO1_OWN)/scan_enable/$${release%%:*}_$$corner.log; \
+	    CORNER=$$corner SIGNOFF_DIR=$${release#*:} $(OPENROAD) -no_splash -exit scripts/scan_enable_tree.tcl > $$log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -ne 0 ] || ! grep -q "worst hold slack" $$log; then \
+	      tail -n 5 $$log; echo "scan-enable-tree FAIL: release $${release%%:*} at $$corner did not finish"; exit 1; fi; \
+	    echo "release $${release%%:*}:"; grep -E "^scan_en tree|^  worst" $$log; \
+	  done; \
+	done; \
+	echo "scan-enable-tree REPORT: figures above"
+
+.PHONY: scan-enable-tree
