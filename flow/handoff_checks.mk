@@ -94,11 +94,12 @@ pad-drive:
 # run and its commit, and EXCERPT_FILE is the file under runs/signoff/.
 EXCERPT_LABEL ?=
 EXCERPT_FILE  ?=
+EXCERPT_MODES ?= func shift capture bist
 
 signoff-excerpts:
 	@test -n "$(EXCERPT_LABEL)" -a -n "$(EXCERPT_FILE)" || \
 	  { echo "signoff-excerpts FAIL: set EXCERPT_LABEL and EXCERPT_FILE"; exit 1; }
 	python3 scripts/signoff_excerpts.py $(SIGNOFF_OUT)/report.json --label "$(EXCERPT_LABEL)" \
-	  --out runs/signoff/$(EXCERPT_FILE)
+	  --out runs/signoff/$(EXCERPT_FILE) --modes $(EXCERPT_MODES)
 
 .PHONY: signoff-excerpts

@@ -56,6 +56,7 @@ def main():
     parser.add_argument("report", help="report.json of the run")
     parser.add_argument("--label", required=True, help="the run's name and commit, printed at the top")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--modes", nargs="+", default=list(MODES), help="modes whose worst paths are listed")
     args = parser.parse_args()
 
     try:
@@ -78,7 +79,7 @@ def main():
 
     lines.append("Worst setup and hold of each mode (over slow, typical and fast)")
     slack_items = checks["slack"].get("items", [])
-    for mode in MODES:
+    for mode in args.modes:
         for label, kinds in (("setup", SETUP_KINDS), ("hold", HOLD_KINDS)):
             item = worst(slack_items, kinds, mode)
             if item is None:
