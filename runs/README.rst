@@ -3,8 +3,9 @@ Runs
 
 One row per run that decided something; each has a record beside this file.
 ``signoff.csv`` holds the main figures of the sign-off command for its
-record check; the command writes it with ``--record`` (last from the
-closing pass, run 13), and it is committed as written.
+record check, for ``shingle`` (release 1.0) and ``shingle-eco1`` (release
+1.1); the command writes it with ``--record`` (last from the release 1.1
+closing pass, run 18), and it is committed as written.
 Setup and hold are the worst slack at the slow and fast corners in func
 mode unless the record says otherwise.
 
@@ -149,6 +150,33 @@ mode unless the record says otherwise.
    * - 15 release 1.0
      - cb73eba
      - every sign-off check at the release bars, SIGNOFF PASS
+     - +0.674
+     - 0
+     - +0.057
+     - 0 edges
+     - 0 counted
+     - 56.7% of the core
+   * - 16 release 1.1 ECO
+     - 93833b5
+     - metal ECO on 1.0's routed database, 30 spare cells, 53 nets rerouted
+     - +0.588 (flow)
+     - 0
+     - +0.061 (flow); scan_en -1.939 to +0.927
+     - incremental
+     - 0 router
+     - no cell added, removed, moved or resized
+   * - 17 extra DRC rules
+     - 93833b5
+     - the kit's extra rules on the release 1.1 GDS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - see the record
+     - n/a
+   * - 18 release 1.1 closing pass and release
+     - 93833b5
+     - both releases rebuilt and signed off from a clean clone, release bars on 1.1
      - +0.674
      - 0
      - +0.057
