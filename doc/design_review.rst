@@ -211,16 +211,16 @@ routed database (Shingle-LHF specification, Release 1.1).
      - serious
      - A RANK write above (GROUPS - 1) / 2 stores (GROUPS - 1) / 2. Made in metal with one spare group beside the register; INFO's revision reads 2 by swapping two existing address decodes, so software tells the parts apart.
      - ``+test=rank_limit`` (RANK 0 to 15 read back, interference in 1, 5 and 6 groups at RANK 15 against RANK 4), ``+test=ranks``, the ECO stage's check of the write path for all 16 values, sign-off equiv and rtl against the patched RTL
-     - passes on the patched RTL and, in sign-off, on the release 1.1 netlists; the patched bench fails on the 1.0 RTL
+     - passes on the patched RTL and, in sign-off's gate simulation, on the release 1.1 netlists (run 18); the patched bench fails on the 1.0 RTL
    * - E2
      - scan_en is a constant in both scan modes, so its tree and its change between shift and capture were never timed. With the tester's input budget (0 to 18 ns after the test clock edge) a change at the edge reaches the scan flops and clock gates ahead of their clock: hold misses by up to 1.94 ns at the slow corner and 0.90 ns at the fast one in the flow's timing of 1.0.
      - serious
      - A sign-off mode ``scan_enable`` times scan_en free against the 25 MHz test clock. Release 1.1 delays scan_en behind its pad through 25 gates of five whole spare groups. Release 1.0 keeps the miss, and the integration notes ask 1.0 testers to change scan_en at least 2 ns after the edge.
      - sign-off slack in mode ``scan_enable`` at three corners (release 1.1), ``make check_scan`` (scan_en reaches every scan flop through the chain), scan shift on the final netlist
-     - passes on release 1.1; on release 1.0 the mode fails hold
+     - passes on release 1.1 (scan_en hold +1.085 ns slow, +0.332 ns fast on the sign-off parasitics, run 18); release 1.0 reads -1.925 and -0.893 ns
    * - E3
      - The kit's extra DRC rules had never run on a final GDS, because a release of over 10,000 cells leaves them out.
      - minor
      - The extra rules run once on the release 1.1 GDS, with each marker class fixed at its cause or listed with its reason.
      - sign-off drc with ``extra_rules`` on, its own output folder
-     - run record of the extra rules
+     - front-end, well and density decks without a marker; the extra deck had not finished at the last update
