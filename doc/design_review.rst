@@ -223,4 +223,4 @@ routed database (Shingle-LHF specification, Release 1.1).
      - minor
      - The extra rules run once on the release 1.1 GDS, with each marker class fixed at its cause or listed with its reason.
      - sign-off drc with ``extra_rules`` on, its own output folder
-     - front-end, well and density decks without a marker; the extra deck had not finished at the last update
+     - run 17: 37 markers in five classes, 29 fill spaces at corners that release 1.0's fill has too and 8 unslotted TopMetal shapes at the supply pads, which the ECO keeps frozen; listed, not fixed

@@ -172,7 +172,7 @@ mode unless the record says otherwise.
      - n/a
      - n/a
      - n/a
-     - see the record
+     - 37 markers, 5 classes, listed
      - n/a
    * - 18 release 1.1 closing pass and release
      - 93833b5

@@ -47,7 +47,7 @@ rebuilt 1.0 gave the same ones.
 | east outputs change only at out_clk edges, through every reset | passes | passes in every bench run | the same | bench, [review C2](doc/design_review.rst) |
 | antenna, LVS | clean | clean | clean | sign-off antenna, lvs |
 | DRC with pads, seal ring and fill | clean | no counted marker | no counted marker | sign-off drc |
-| kit's extra DRC rules | clean | not run | not finished, see the open items | sign-off drc with extra_rules on |
+| kit's extra DRC rules | clean | not run | not met: 37 markers in 5 classes, all in 1.0's fill or frozen TopMetal, listed | [run 17](runs/17-extra-drc-rules.rst) |
 | fill density | within every window | passes | passes | sign-off drc |
 | metal-only change | no cell added, removed, moved or resized; TopMetal1 and 2 kept | n/a | 0, 0, 0, 0; 53 nets rerouted; only Metal2 to Metal5 and Via1 to Via4 differ | sign-off frozen and goals, `make eco1-gds-xor` |
 | global routing | no overflow | 0 edges, and 0 with 0.10 more held back | incremental | [run 08](runs/08-global-route-overflow.rst) |
@@ -102,11 +102,15 @@ settings. Since release 1.0 the RTL is in the lock, and changes to it come
 only as ECO patches.
 
 Open and known:
-- The kit's extra DRC rules (review E3) run on the release 1.1 GDS outside
-  `make signoff`, in a copy of the configuration with `extra_rules` on and
-  its own output folder. The front-end, well and density decks passed with
-  no marker; the extra deck, flat and single-threaded, had not finished when
-  this README was written.
+- The kit's extra DRC rules (review E3), run once on the release 1.1 GDS,
+  find 37 markers ([run 17](runs/17-extra-drc-rules.rst)): 29 fill-to-fill
+  spaces below 0.42 um at fill square corners on Metal2, Metal3 and Metal5,
+  which the same fill has in release 1.0 and which a fix of the tile fill or
+  a clean-up step of the next ECO would mend, and 8 TopMetal1 and TopMetal2
+  shapes wider than 30 um without slots where the grid's pad links meet the
+  core supply pads, which the ECO keeps frozen. None was fixed, so neither
+  release is clean under the extra rules, which sign-off leaves out above
+  10,000 cells.
 - Release 1.0 keeps its two faults: RANK above the median, and scan_en hold
   at the test clock edge (testers must change scan_en at least 2 ns after
   the edge). Its sign-off configuration has no scan enable mode, since the
