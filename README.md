@@ -63,7 +63,7 @@ rebuilt 1.0 gave the same ones.
 | release | design commit | records commit | runs | what it is |
 |---|---|---|---|---|
 | 1.0 | cb73eba | df73295 | [13](runs/13-closing-pass.rst), [15](runs/15-release.rst) | the placed and routed chip; RANK may hold ranks above the median, and scan_en misses hold at the test clock edge |
-| 1.1 | 93833b5 | 11e1197 | [16](runs/16-release-1.1-eco.rst), [18](runs/18-release-1.1-closing.rst) | metal ECO of 1.0: RANK limited to (GROUPS - 1) / 2, INFO revision 2, scan_en delayed through spare gates |
+| 1.1 | 93833b5 | 390b93f | [16](runs/16-release-1.1-eco.rst), [17](runs/17-extra-drc-rules.rst), [18](runs/18-release-1.1-closing.rst) | metal ECO of 1.0: RANK limited to (GROUPS - 1) / 2, INFO revision 2, scan_en delayed through spare gates |
 
 Each release was signed off by `make signoff` on a clean clone of its design
 commit and by `signoff run ... --release` on that build (runs 15 and 18).
