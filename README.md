@@ -119,6 +119,9 @@ Open and known:
   lie farther than 150 um from a whole spare group (207.3 um at most).
 - The unit bench of the register file runs on the 1.0 RTL only and still
   holds 1.0's RANK rule and revision.
+- Release 1.1's hand-off views carry the SDC of the four modes that 1.0
+  hands off; the scan enable mode's constraints stand in
+  `constraints/scan_enable.sdc` and are not copied into the views.
 - The flow's extraction reads setup up to 86 ps worse and hold up to 15 ps
   better than sign-off's ([run 09](runs/09-flow-against-signoff.rst)); the
   ECO stage keeps a hold margin of 0.03 ns for it.
