@@ -22,6 +22,23 @@ eco1-src:
 	@rm -rf $(ECO1_SRC).new
 	@echo "patched sources in $(ECO1_SRC)"
 
+# The register file unit bench of release 1.1, patched in a copy of its own
+# and run on the patched RTL. With ECO1_UNIT_RTL=rtl it runs on release 1.0's
+# RTL, where it must fail.
+ECO1_UNIT          := $(ECO1_DIR)/unit
+ECO1_UNIT_PATCH    := eco/spi_regs_rank.patch
+ECO1_UNIT_RTL      ?= $(ECO1_SRC)/rtl
+ECO1_UNIT_SPI_LIST := $(ECO1_UNIT)/spi_regs.f
+
+eco1-unit-spi-regs: eco1-src
+	@rm -rf $(ECO1_UNIT) && mkdir -p $(ECO1_UNIT)/tests/unit
+	@cp tests/unit/spi_regs_tb.sv $(ECO1_UNIT)/tests/unit/
+	@patch -s -p1 -d $(ECO1_UNIT) < $(ECO1_UNIT_PATCH)
+	@sed -e 's|^rtl/|$(ECO1_UNIT_RTL)/|' -e 's|^tests/unit/|$(ECO1_UNIT)/tests/unit/|' tests/unit/spi_regs.f > $(ECO1_UNIT_SPI_LIST)
+	@if grep -v -e '^$(ECO1_UNIT_RTL)/' -e '^$(ECO1_UNIT)/' $(ECO1_UNIT_SPI_LIST); then \
+	  echo "eco1-unit-spi-regs: the lines above are outside the copies"; exit 1; fi
+	$(MAKE) --no-print-directory listed-bench BENCH_LIST=$(ECO1_UNIT_SPI_LIST) BENCH_TOP=spi_regs_tb
+
 # The patched RTL's own synthesis, the reference of the equivalence check
 eco1-synth: eco1-src
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO1_DIR)/synth DESIGN_JSON=$(ECO1_DESIGN)
@@ -62,7 +79,7 @@ eco1-handoff: eco1-gds
 
 eco1: eco1-synth eco1-handoff
 
-.PHONY: eco1-src eco1-synth eco1-layout eco1-gds eco1-handoff eco1
+.PHONY: eco1-src eco1-unit-spi-regs eco1-synth eco1-layout eco1-gds eco1-handoff eco1
 
 # Spare groups left whole after the ECO, the start of the next one
 eco1-spare-coverage:
