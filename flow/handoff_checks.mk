@@ -25,12 +25,23 @@ ir-maps:
 	  --label "$(IR_RUN)" --png doc/ir_vss.png
 
 # Read-back of the hand-off views: the abstract in every mode and corner,
-# and the flat netlist in func mode at every corner
-READBACK_VIEWS   ?= $(or $(HANDOFF_DIR),build/handoff)
-READBACK_DIR     := $(HANDOFF_CHECKS_DIR)/readback
-READBACK_CORNERS := slow typ fast
-READBACK_MODES   := func shift capture bist
-READBACK_TECH    := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+# and the flat netlist in func mode, and in scan_enable mode where the views
+# carry it, at every corner
+READBACK_VIEWS      ?= $(or $(HANDOFF_DIR),build/handoff)
+READBACK_DIR        := $(HANDOFF_CHECKS_DIR)/readback
+READBACK_CORNERS    := slow typ fast
+READBACK_MODES      ?= $(HANDOFF_MODES)
+READBACK_FLAT_MODES ?= func $(filter scan_enable,$(READBACK_MODES))
+READBACK_TECH       := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+
+# A forwarded clock in the Liberty view is compared with the flat timing.
+# The layout tool, which wrote the view's figures, and the open timer of the
+# flat read differ by up to 17 ps on these paths (out_data[0] at the slow
+# corner), and run 10 found the model writer's own arcs within 16 ps of the
+# flat timing, so 20 ps holds the new arcs to the same standard.
+READBACK_FORWARDED_CLOCK     ?= $(HANDOFF_FORWARDED_CLOCK)
+READBACK_FORWARDED_TOLERANCE ?= 0.020
+READBACK_FORWARDED_ENV = $(if $(READBACK_FORWARDED_CLOCK),FORWARDED_CLOCK="$(READBACK_FORWARDED_CLOCK)")
 
 # The SRAM's fast view exists only at -55 C
 READBACK_LIBS_slow := $(KIT_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -48,31 +59,36 @@ READBACK_LIBS_fast := $(KIT_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 
 READBACK_RESULTS := \
   $(foreach corner,$(READBACK_CORNERS),$(foreach mode,$(READBACK_MODES),$(READBACK_DIR)/abstract.$(corner).$(mode).tsv)) \
-  $(foreach corner,$(READBACK_CORNERS),$(READBACK_DIR)/flat.$(corner).tsv)
+  $(foreach corner,$(READBACK_CORNERS),$(READBACK_DIR)/flat.$(corner).tsv) \
+  $(foreach corner,$(READBACK_CORNERS),$(foreach mode,$(filter-out func,$(READBACK_FLAT_MODES)),$(READBACK_DIR)/flat.$(corner).$(mode).tsv))
 
 # A failed read leaves its reason in the result file, and the table judges
 # every result, so these recipes do not stop make
 $(READBACK_DIR)/abstract.%.tsv:
 	@mkdir -p $(READBACK_DIR)/$*
 	@READBACK_STEP=abstract VIEWS_DIR=$(READBACK_VIEWS) CORNER=$(word 1,$(subst ., ,$*)) \
-	  MODE=$(word 2,$(subst ., ,$*)) TECH_LEF=$(READBACK_TECH) \
+	  MODE=$(word 2,$(subst ., ,$*)) TECH_LEF=$(READBACK_TECH) $(READBACK_FORWARDED_ENV) \
 	  BOARD_LIB=$(firstword $(READBACK_LIBS_$(word 1,$(subst ., ,$*)))) WORK_DIR=$(READBACK_DIR)/$* \
 	  RESULT_FILE=$@ $(OPENROAD) -no_splash -exit scripts/handoff_readback.tcl \
 	  > $(READBACK_DIR)/abstract.$*.log 2>&1 || tail -n 3 $(READBACK_DIR)/abstract.$*.log
 
 $(READBACK_DIR)/flat.%.tsv:
 	@mkdir -p $(READBACK_DIR)
-	@READBACK_STEP=flat VIEWS_DIR=$(READBACK_VIEWS) CORNER=$* CORNER_LIBS="$(READBACK_LIBS_$*)" \
-	  RESULT_FILE=$@ $(STA) -no_splash -exit scripts/handoff_readback.tcl \
+	@READBACK_STEP=flat VIEWS_DIR=$(READBACK_VIEWS) CORNER=$(word 1,$(subst ., ,$*)) \
+	  MODE=$(or $(word 2,$(subst ., ,$*)),func) CORNER_LIBS="$(READBACK_LIBS_$(word 1,$(subst ., ,$*)))" \
+	  $(READBACK_FORWARDED_ENV) RESULT_FILE=$@ $(STA) -no_splash -exit scripts/handoff_readback.tcl \
 	  > $(READBACK_DIR)/flat.$*.log 2>&1 || tail -n 3 $(READBACK_DIR)/flat.$*.log
 
 handoff-readback:
 	@rm -rf $(READBACK_DIR) && mkdir -p $(READBACK_DIR)
 	@$(MAKE) --no-print-directory -j 3 -f flow/handoff_checks.mk READBACK_VIEWS=$(READBACK_VIEWS) \
+	  READBACK_MODES="$(READBACK_MODES)" READBACK_FLAT_MODES="$(READBACK_FLAT_MODES)" \
+	  READBACK_FORWARDED_CLOCK="$(READBACK_FORWARDED_CLOCK)" \
 	  HANDOFF_CHECKS_DIR=$(HANDOFF_CHECKS_DIR) OPENROAD=$(OPENROAD) STA=$(STA) $(READBACK_RESULTS)
 	@READBACK_STEP=table VIEWS_DIR=$(READBACK_VIEWS) RESULT_DIR=$(READBACK_DIR) \
-	  CORNERS="$(READBACK_CORNERS)" MODES="$(READBACK_MODES)" REPORT_FILE=$(READBACK_DIR)/report.txt \
-	  tclsh scripts/handoff_readback.tcl
+	  CORNERS="$(READBACK_CORNERS)" MODES="$(READBACK_MODES)" FLAT_MODES="$(READBACK_FLAT_MODES)" \
+	  $(READBACK_FORWARDED_ENV) FORWARDED_TOLERANCE=$(READBACK_FORWARDED_TOLERANCE) \
+	  REPORT_FILE=$(READBACK_DIR)/report.txt tclsh scripts/handoff_readback.tcl
 
 # Output pads at the board load, in the three corners of the design
 PAD_LOAD_PF ?= 10

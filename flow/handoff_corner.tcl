@@ -49,6 +49,16 @@ if {![file exists $spef]} {
 file copy -force $spef $out_dir/$DESIGN_NAME.$corner.spef
 read_spef $out_dir/$DESIGN_NAME.$corner.spef
 
-# Timing model
-write_timing_model -library_name ${DESIGN_NAME}_$corner $out_dir/$DESIGN_NAME.$corner.lib
+# Timing model. Where a clock is forwarded, the writer's model is kept as
+# CORNER.model.lib and completed outside this session.
+set model_lib $out_dir/$DESIGN_NAME.$corner.lib
+if {[info exists ::env(FORWARDED_CLOCK)]} {
+  set model_lib $out_dir/$corner.model.lib
+}
+write_timing_model -library_name ${DESIGN_NAME}_$corner $model_lib
 report_checks -path_delay max -format end
+
+# Forwarded clock
+if {[info exists ::env(FORWARDED_CLOCK)]} {
+  source [file join [file dirname [info script]] handoff_forwarded_clock.tcl]
+}

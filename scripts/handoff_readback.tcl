@@ -73,6 +73,47 @@ proc port_paths {port} {
 
 set report_ports {ev_data[0] out_data[0] spi_miso}
 
+# Delay of each output timed against a forwarded clock from that clock at
+# its pin, for the same edge, with the reconvergence credit of the path.
+# The credit is read from the JSON report, which the path object lacks. The
+# report's command is built with its values in place, because the capture
+# runs it in a scope of its own and would report nothing.
+proc forwarded_paths {clock} {
+  package require json
+  set outputs 0
+  foreach port [get_ports -filter "direction == output" *] {
+    set name [get_full_name $port]
+    set max_ends [find_timing_paths -to $port -path_delay max]
+    if {[llength $max_ends] == 0 || [get_property [lindex $max_ends 0] endpoint_clock] eq "NULL" ||
+        [get_full_name [get_property [lindex $max_ends 0] endpoint_clock]] ne $clock} {
+      continue
+    }
+    foreach delay {max min} {
+      set check [expr {$delay eq "max" ? "setup" : "hold"}]
+      set end [lindex [find_timing_paths -to $port -path_delay $delay] 0]
+      set clock_delay [expr {[$end target_clk_delay] * 1e9}]
+      set arrival [expr {[$end data_arrival_time] * 1e9}]
+      set slack [get_property $end slack]
+
+      # The report frees the path objects found before it
+      sta::with_output_to_variable report [list report_checks -to $port -path_delay $delay -format json]
+      set checks [dict get [::json::json2dict $report] checks]
+      if {[llength $checks] != 1 || [dict get [lindex $checks 0] endpoint] ne $name} {
+        give_up "no single $delay path to $name in the JSON report"
+      }
+      set credit [expr {[dict get [lindex $checks 0] crpr] * 1e9}]
+      row forwarded/$name/${delay}_delay [format %.4f [expr {$arrival - $clock_delay - $credit}]]
+      row forwarded/$name/${check}_slack [number $slack]
+      if {$outputs == 0} {
+        set side [expr {$delay eq "max" ? "early" : "late"}]
+        row forwarded/clock_$side [format %.4f $clock_delay]
+      }
+    }
+    incr outputs
+  }
+  row forwarded/outputs $outputs
+}
+
 # Abstract: LEF and Liberty of one corner under a board netlist
 if {$step eq "abstract"} {
   set views $::env(VIEWS_DIR)
@@ -181,12 +222,26 @@ if {$step eq "abstract"} {
     }
   }
   close $sdc_in
+  # A forwarded clock is defined on the model's pin of its name, divided
+  # from its source pin, in place of the SDC's definition inside the chip.
+  # The model describes func mode only, so the test modes keep theirs out.
+  set forwarded ""
+  if {[info exists ::env(FORWARDED_CLOCK)] && $mode eq "func"} {
+    lassign $::env(FORWARDED_CLOCK) forwarded forwarded_source forwarded_divide
+  }
   set applied 0
   set left_out 0
   set lost_clocks {}
   foreach command $commands {
     set summary [string range [regsub -all {\s+} $command " "] 0 99]
     set reason ""
+    if {$forwarded ne "" && [regexp {^create_generated_clock.*-name\s+(\S+)} $command -> clock] && $clock eq $forwarded} {
+      create_generated_clock -name $forwarded -source [get_ports $forwarded_source] -divide_by $forwarded_divide \
+        [get_pins u_chip/$forwarded]
+      row sdc_replaced $summary "$forwarded defined on u_chip/$forwarded"
+      incr applied
+      continue
+    }
     set clock_text [regsub -all {\[get_(ports|pins|nets|cells)[^\]]*\]} $command ""]
     foreach clock $lost_clocks {
       if {[regexp [string cat {(^|[\s\{])} $clock {([\s\}]|$)}] $clock_text]} {
@@ -215,6 +270,9 @@ if {$step eq "abstract"} {
   foreach port $report_ports {
     port_paths $port
   }
+  if {$forwarded ne ""} {
+    forwarded_paths $forwarded
+  }
   finish ok
 }
 
@@ -224,7 +282,8 @@ if {$step eq "flat"} {
   set corner $::env(CORNER)
   set netlist $views/shingle.v
   set spef $views/shingle.$corner.spef
-  set sdc $views/func.sdc
+  set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+  set sdc $views/$mode.sdc
   foreach path [concat $::env(CORNER_LIBS) [list $netlist $spef $sdc]] {
     need_file $path
   }
@@ -344,8 +403,18 @@ if {$step eq "flat"} {
   }
 
   row clocks [join [lsort [lmap clock [all_clocks] {get_property $clock name}]] " "]
+
+  # The scan enable mode times scan_en alone
+  if {$mode eq "scan_enable"} {
+    set report_ports {scan_en}
+  } elseif {$mode ne "func"} {
+    give_up "no port paths are read back in $mode mode"
+  }
   foreach port $report_ports {
     port_paths $port
+  }
+  if {[info exists ::env(FORWARDED_CLOCK)] && $mode eq "func"} {
+    forwarded_paths [lindex $::env(FORWARDED_CLOCK) 0]
   }
   finish ok
 }
@@ -396,7 +465,8 @@ if {$step eq "table"} {
   puts $out "Hand-off views read from $::env(VIEWS_DIR)"
   puts $out ""
   puts $out "Abstract (LEF and Liberty under a board netlist), each mode's SDC"
-  puts $out [format "  %-8s %-8s %-6s %-5s %-9s %-9s %s" mode corner status pins commands "left out" clocks]
+  set mode_width [tcl::mathfunc::max 8 {*}[lmap mode $::env(MODES) {string length $mode}]]
+  puts $out [format "  %-*s %-8s %-6s %-5s %-9s %-9s %s" $mode_width mode corner status pins commands "left out" clocks]
   foreach corner $::env(CORNERS) {
     foreach mode $::env(MODES) {
       set figures [read_result $results/abstract.$corner.$mode.tsv]
@@ -404,7 +474,7 @@ if {$step eq "table"} {
       if {$status ne "ok"} {
         lappend failures "abstract $corner $mode: [reason $figures abstract.$corner.$mode]"
       }
-      puts $out [format "  %-8s %-8s %-6s %-5s %-9s %-9s %s" $mode $corner $status [value $figures pins] \
+      puts $out [format "  %-*s %-8s %-6s %-5s %-9s %-9s %s" $mode_width $mode $corner $status [value $figures pins] \
         [value $figures sdc_commands] [lindex [note $figures sdc_commands] 0] [value $figures clocks]]
     }
   }
@@ -456,11 +526,82 @@ if {$step eq "table"} {
         [value $abstract $key] [value $flat $key] $where]
     }
   }
+  if {[info exists ::env(FORWARDED_CLOCK)]} {
+    puts $out "  The abstract launches the outputs timed against [lindex $::env(FORWARDED_CLOCK) 0] from that clock's pin, so their"
+    puts $out "  arrivals there include its latency. Their slack compares, and their delays from it are compared below."
+  }
   puts $out ""
+
+  # Flat netlist in the other modes
+  foreach mode [lsearch -all -inline -not -exact $::env(FLAT_MODES) func] {
+    puts $out "Flat netlist in $mode mode, with $mode.sdc (ns)"
+    puts $out [format "  %-8s %-6s %-12s %-12s %s" corner status "setup slack" "hold slack" "setup and hold endpoints"]
+    foreach corner $::env(CORNERS) {
+      set figures [read_result $results/flat.$corner.$mode.tsv]
+      set status [value $figures status]
+      if {$status ne "ok"} {
+        lappend failures "flat $corner $mode: [reason $figures flat.$corner.$mode]"
+      }
+      set port [lindex [split [lindex [dict keys [dict filter $figures key path/*]] 0] /] 1]
+      puts $out [format "  %-8s %-6s %-12s %-12s %s" $corner $status [value $figures path/$port/setup_slack] \
+        [value $figures path/$port/hold_slack] \
+        "[value $figures path/$port/setup_endpoint], [value $figures path/$port/hold_endpoint]"]
+    }
+    puts $out ""
+  }
+
+  # Forwarded clock on both views. The abstract's arrivals at the clock pin
+  # come from the model's arc, and the outputs' delays from the clock from
+  # their arcs to it.
+  if {[info exists ::env(FORWARDED_CLOCK)]} {
+    set clock [lindex $::env(FORWARDED_CLOCK) 0]
+    set tolerance $::env(FORWARDED_TOLERANCE)
+    puts $out "$clock in func mode (ns): its arrival at its pin from the clk edge, and each output's delay from it"
+    puts $out [format "  %-8s %-26s %-9s %-9s %-10s %-9s %s" corner item abstract flat difference tolerance verdict]
+    set compared 0
+    foreach corner $::env(CORNERS) {
+      set abstract [read_result $results/abstract.$corner.func.tsv]
+      set flat [read_result $results/flat.$corner.tsv]
+      set keys {forwarded/clock_early forwarded/clock_late}
+      foreach figures [list $flat $abstract] {
+        foreach key [dict keys [dict filter $figures key forwarded/*_delay]] {
+          if {$key ni $keys} {
+            lappend keys $key
+          }
+        }
+      }
+      if {[llength $keys] == 2} {
+        lappend failures "$clock $corner: no output timed against it"
+      }
+      foreach key $keys {
+        set model [value $abstract $key]
+        set reference [value $flat $key]
+        set item [string map {forwarded/ "" / " " clock_early "clock early" clock_late "clock late" _delay " delay"} $key]
+        if {![string is double -strict $model] || ![string is double -strict $reference]} {
+          set difference -
+          set verdict FAIL
+        } else {
+          set difference [format %+.4f [expr {$model - $reference}]]
+          set verdict [expr {abs($model - $reference) <= $tolerance ? "ok" : "FAIL"}]
+        }
+        if {$verdict ne "ok"} {
+          lappend failures "$clock $corner $item: abstract $model, flat $reference"
+        }
+        incr compared
+        puts $out [format "  %-8s %-26s %-9s %-9s %-10s %-9s %s" $corner $item $model $reference $difference \
+          $tolerance $verdict]
+      }
+    }
+    puts $out ""
+  }
   if {[llength $failures]} {
     puts $out "handoff-readback FAIL: [join $failures {; }]"
   } else {
-    puts $out "handoff-readback PASS: every view read and linked in [llength $::env(CORNERS)] corners"
+    set forwarded_note ""
+    if {[info exists ::env(FORWARDED_CLOCK)]} {
+      set forwarded_note ", and $compared figures of [lindex $::env(FORWARDED_CLOCK) 0] agree within $::env(FORWARDED_TOLERANCE) ns"
+    }
+    puts $out "handoff-readback PASS: every view read and linked in [llength $::env(CORNERS)] corners$forwarded_note"
   }
   close $out
   set in [open $::env(REPORT_FILE)]
