@@ -19,6 +19,7 @@ include $(sort $(filter-out tools/eq.mk,$(wildcard tools/*.mk))) tools/eq.mk
 include flow/own_checks.mk
 include flow/handoff_checks.mk
 include eco/eco1.mk
+include eco/eco2.mk
 
 SIGNOFF_CORES ?= 4
 CI_DIR        := build/ci
@@ -26,7 +27,7 @@ CI_DIR        := build/ci
 # Checks of every landing, in this order
 ci: export SYNTH_THREADS = 4
 ci:
-	scripts/run_checks.sh signoff-function eco1-function unit flow-ci equiv-placed early-placed check_plan check-scan-placed scan-shift
+	scripts/run_checks.sh signoff-function eco1-function unit eco1-unit-spi-regs flow-ci equiv-placed early-placed check_plan check-scan-placed scan-shift
 
 # RTL and testbench
 signoff-function:
@@ -54,15 +55,24 @@ early: $(PNR_DIR)/7_detail_place.def
 	signoff run signoff/shingle.toml -j $(SIGNOFF_CORES) --early $<
 
 # Sign-off: every result rebuilt to GDS, then the sign-off command and the
-# project's own checks on the final layout. Release 1.0 is rebuilt first and
-# held to its digests, then the release 1.1 ECO is made on its layout, and
-# each release is signed off.
+# project's own checks on the final layouts. Release 1.0 is rebuilt and held
+# to its digests, the release 1.1 ECO is made on its layout and held to its
+# own, and release 1.2 is cleaned up from 1.1. Release 1.2's run, which
+# counts the kit's extra rules, is the longest and goes beside the rest.
 SIGNOFF_OUT ?= build/signoff/shingle
 
 signoff: export SYNTH_THREADS = 8
 signoff:
-	scripts/run_checks.sh route gds handoff release1-rebuilt eco1 signoff-run eco1-signoff-run \
-	  signoff-scripts check-scan-final scan-shift-final eco1-scripts scan-enable-tree
+	scripts/run_checks.sh route gds handoff release1-rebuilt eco1 release11-rebuilt eco2
+	$(MAKE) --no-print-directory -j 2 signoff-release12 signoff-releases
+
+signoff-release12: export CHECKS_DIR = build/checks/release12
+signoff-release12:
+	scripts/run_checks.sh eco2-signoff-run eco2-clock-gates
+
+signoff-releases:
+	scripts/run_checks.sh signoff-run eco1-signoff-run signoff-scripts check-scan-final scan-shift-final \
+	  eco1-scripts scan-enable-tree eco2-scripts
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
 SIGNOFF_FLAGS ?=
@@ -76,4 +86,4 @@ check-scan-final: $(PNR_DIR)/final.def
 scan-shift-final: $(PNR_DIR)/final.v
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$<
 
-.PHONY: all ci eco1-function signoff signoff-run check-scan-final scan-shift-final signoff-function flow-ci early-placed early check-scan-placed
+.PHONY: all ci eco1-function signoff signoff-release12 signoff-releases signoff-run check-scan-final scan-shift-final signoff-function flow-ci early-placed early check-scan-placed
