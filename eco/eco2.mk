@@ -128,3 +128,20 @@ eco2-clock-gates:
 	scripts/run_checks.sh clock-gates
 
 .PHONY: eco2-scripts eco2-clock-gates
+
+# Pictures of one pad link (u_pad_vss_south0) and of one former Metal2 fill
+# marker, in releases 1.1 and 1.2
+ECO2_LAYER_COLOURS := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp
+ECO2_PICTURES := doc/eco2_pad_link_1.1.png doc/eco2_pad_link_1.2.png doc/eco2_fill_1.1.png doc/eco2_fill_1.2.png
+
+$(ECO2_PICTURES) &: $(ECO1_PNR)/shingle.gds $(ECO2_GDS) scripts/gds_picture.py
+	@for release in 1.1:$(ECO1_PNR) 1.2:$(ECO2_PNR); do \
+	  $(GDS_PYTHON) scripts/gds_picture.py --gds $${release#*:}/shingle.gds --layers $(ECO2_LAYER_COLOURS) \
+	    --box 705 285 800 355 --show 126/0 134/0 133/0 --out doc/eco2_pad_link_$${release%%:*}.png || exit 1; \
+	  $(GDS_PYTHON) scripts/gds_picture.py --gds $${release#*:}/shingle.gds --layers $(ECO2_LAYER_COLOURS) \
+	    --box 1309 1479 1322 1490 --show 10/22 10/0 --out doc/eco2_fill_$${release%%:*}.png || exit 1; \
+	done
+
+eco2-picture: $(ECO2_PICTURES)
+
+.PHONY: eco2-picture
