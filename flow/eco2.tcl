@@ -176,7 +176,8 @@ foreach link $links {
   set pieces [split_span $x0 $x1 $gap $keep_inside]
 
   # New wire: pieces, and via arrays to a ring on the other TopMetal
-  # between the ring's own vias
+  # between the ring's own vias. An array's centre goes on the
+  # manufacturing grid, or its cuts fall between grid points.
   set new_wire [odb::dbSWire_create $net ROUTED]
   foreach range $pieces {
     lassign $range from to
@@ -214,7 +215,9 @@ foreach link $links {
         lassign $span a b
         set via [link_via [expr {$b - $a}] [expr {[$ring yMax] - [$ring yMin]}]]
         if {$via eq "NULL"} continue
-        odb::dbSBox_create $new_wire $via [expr {($a + $b) / 2}] [expr {([$ring yMin] + [$ring yMax]) / 2}] STRIPE
+        set x [snap [expr {($a + $b) / 2}]]
+        set y [snap [expr {([$ring yMin] + [$ring yMax]) / 2}]]
+        odb::dbSBox_create $new_wire $via $x $y STRIPE
         incr arrays
       }
     }
