@@ -33,3 +33,20 @@ shingle-eco1,setup_slack_ns,0.673885
 shingle-eco1,synth_cells,20042
 shingle-eco1,timed_endpoints,74743
 shingle-eco1,wire_length_um,2.52843e+06
+shingle-eco2,bench_event_rate_meps,115.002
+shingle-eco2,bench_fuse_cycles,519
+shingle-eco2,bench_power_window_end_ns,136611
+shingle-eco2,bench_power_window_start_ns,132108
+shingle-eco2,cell_area_um2,517672
+shingle-eco2,core_area_um2,3.85255e+06
+shingle-eco2,die_area_um2,7.7745e+06
+shingle-eco2,excepted_endpoints,25406
+shingle-eco2,exceptions,17
+shingle-eco2,hold_slack_ns,0.057163
+shingle-eco2,max_delays_ns,8.695
+shingle-eco2,period_ns,8.695
+shingle-eco2,power_mw,122.543
+shingle-eco2,setup_slack_ns,0.673885
+shingle-eco2,synth_cells,20042
+shingle-eco2,timed_endpoints,74743
+shingle-eco2,wire_length_um,2.52843e+06
