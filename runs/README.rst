@@ -3,9 +3,10 @@ Runs
 
 One row per run that decided something; each has a record beside this file.
 ``signoff.csv`` holds the main figures of the sign-off command for its
-record check, for ``shingle`` (release 1.0) and ``shingle-eco1`` (release
-1.1); the command writes it with ``--record`` (last from the release 1.1
-closing pass, run 18), and it is committed as written.
+record check, for ``shingle`` (release 1.0), ``shingle-eco1`` (release 1.1)
+and ``shingle-eco2`` (release 1.2); the command writes it with ``--record``
+(last from the release 1.2 closing pass, run 20), and it is committed as
+written.
 Setup and hold are the worst slack at the slow and fast corners in func
 mode unless the record says otherwise.
 
@@ -182,4 +183,22 @@ mode unless the record says otherwise.
      - +0.057
      - 0 edges
      - 0 counted
+     - 56.7% of the core
+   * - 19 release 1.2 clean-up
+     - 86b956c
+     - pad links split on 1.1's routed database, Metal2, Metal3 and Metal5 filled again
+     - +0.674
+     - 0
+     - +0.057
+     - unchanged
+     - no counted marker, extra rules too
+     - 56.7% of the core
+   * - 20 release 1.2 closing pass and release
+     - 86b956c
+     - three releases rebuilt and signed off from a clean clone, release bars on 1.2
+     - +0.674
+     - 0
+     - +0.057
+     - 0 edges
+     - 0 counted, extra rules too
      - 56.7% of the core
