@@ -194,7 +194,10 @@ Release 1.0 review
 
 Reading release 1.0 against the requirements raised one functional fault and
 two gaps in sign-off. Release 1.1 carries the fixes as a metal ECO on 1.0's
-routed database (Shingle-LHF specification, Release 1.1).
+routed database (Shingle-LHF specification, Release 1.1). Reading release 1.1
+for tape-out raised E3 again with its markers, and three gaps in what it hands
+over (E4 to E6). Release 1.2 fixes them as a metal clean-up of 1.1
+(Shingle-LHF specification, Release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -219,8 +222,26 @@ routed database (Shingle-LHF specification, Release 1.1).
      - sign-off slack in mode ``scan_enable`` at three corners (release 1.1), ``make check_scan`` (scan_en reaches every scan flop through the chain), scan shift on the final netlist
      - passes on release 1.1 (scan_en hold +1.085 ns slow, +0.332 ns fast on the sign-off parasitics, run 18); release 1.0 reads -1.925 and -0.893 ns
    * - E3
-     - The kit's extra DRC rules had never run on a final GDS, because a release of over 10,000 cells leaves them out.
+     - The kit's extra DRC rules had never run on a final GDS, because a release of over 10,000 cells leaves them out. On release 1.1's GDS they found 37 markers (run 17): 29 fill squares of neighbouring fill areas closer than 0.42 um (M2Fil.b, M3Fil.b, M5Fil.b) and 8 TopMetal1 and TopMetal2 pad links wider than 30 um without a slot (Slt.c.TM1, Slt.c.TM2).
      - minor
-     - The extra rules run once on the release 1.1 GDS, with each marker class fixed at its cause or listed with its reason.
-     - sign-off drc with ``extra_rules`` on, its own output folder
-     - run 17: 37 markers in five classes, 29 fill spaces at corners that release 1.0's fill has too and 8 unslotted TopMetal shapes at the supply pads, which the ECO keeps frozen; listed, not fixed
+     - Release 1.2 splits each pad link into pieces of at most 25 um on 1.1's routed database and fills Metal2, Metal3 and Metal5 again with each pass on one grid over the die; the other layers keep 1.1's fill, checked against the same spacing. The sign-off configuration of 1.2 counts the extra rules.
+     - sign-off drc of ``shingle-eco2`` with the extra rules, the refill's own spacing check over the whole die, ``make eco2-gds-xor``
+     - passes on release 1.2 (run 20): the sign-off drc of ``shingle-eco2`` ran 863 rules with the extra ones and counted no marker; the refill's own check finds the 29 fill faults of 1.1 and none in 1.2; releases 1.0 and 1.1 keep their markers
+   * - E4
+     - The hand-off Liberty view had no out_clk, so out_data, out_valid and out_frame could not be timed against the clock that they leave with.
+     - serious
+     - Release 1.2's Liberty at each corner carries out_clk with its arc from clk, and arcs from out_clk to the east outputs (and to shot_start and laser_trig, which func.sdc times against out_clk too) with the flat run's delays. The model writer gives out_clk no arc while a generated clock reaches it, so a second model with out_clk timed as data gives its arc, and a script merges both.
+     - ``make eco2-readback``: out_clk's arrival and each output's delay from it on the abstract against the flat netlist with SPEF, within 20 ps, at three corners; seen to fail on a view with 0.1 ns added to the out_clk arc
+     - passes on release 1.2's views (runs 19 and 20): 126 figures within 20 ps, the largest 17 ps (out_data[0], latest change, slow); the views of 1.0 and 1.1 have no out_clk arc
+   * - E5
+     - Release 1.1 is signed off in five modes and its views carried four SDCs; scan_enable.sdc was left out.
+     - minor
+     - Release 1.2's views carry the SDC of every mode, and the read-back reads the abstract in all five and the flat netlist in func and scan_enable.
+     - ``make eco2-readback``
+     - passes on release 1.2's views: five SDCs, the abstract reads in all five modes at three corners, and the flat netlist times scan_en at hold +1.117 ns (slow) and +0.340 ns (fast) on the flow's parasitics
+   * - E6
+     - The register file's unit bench held 1.0's RANK rule and revision, and ran on 1.0's RTL only.
+     - minor
+     - ``eco/spi_regs_rank.patch`` turns a copy of the bench to 1.1's rule (every RANK value 0 to 15 written and read back, the rank port, INFO revision 2) and ``make eco1-unit-spi-regs`` runs it on the patched RTL, in CI. The 1.0 bench stays as it is.
+     - ``make eco1-unit-spi-regs``; ``make unit-spi_regs`` for 1.0
+     - passes on the patched RTL (18,871 checks); fails on 1.0's RTL with 36 errors; the 1.0 bench passes

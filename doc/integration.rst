@@ -537,9 +537,12 @@ under Registers and BIST.
 Hand-off views
 ==============
 
-``make handoff`` builds the views below in ``build/handoff`` from the
-routed layout. The corners are those of sign-off: slow (1.08 V, 125 C),
-typical (1.2 V, 25 C) and fast (1.32 V, -40 C).
+Take release 1.2. It has release 1.1's function and netlist, is clean under
+the kit's whole DRC deck, and its views carry what board and integration
+timing need. ``make eco2`` builds its views in ``build/eco2/handoff`` from
+the release 1.2 layout; ``build/handoff`` (1.0) and ``build/eco1/handoff``
+(1.1) hold the earlier releases' views. The corners are those of sign-off:
+slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C).
 
 .. list-table::
    :header-rows: 1
@@ -555,7 +558,7 @@ typical (1.2 V, 25 C) and fast (1.32 V, -40 C).
      - abstract of 2692 x 2888 um, signal pins on Metal5 and supply pins on TopMetal2 over the bond pads
    * - Liberty
      - shingle.slow.lib, shingle.typ.lib, shingle.fast.lib
-     - timing model of the routed chip, extracted in func mode
+     - timing model of the routed chip, extracted in func mode; from release 1.2 with out_clk and the east outputs' arcs from it
    * - netlist
      - shingle.v
      - the routed netlist with its supplies and every physical cell (pads, bond pads, fillers, decaps, diodes and spares)
@@ -563,20 +566,61 @@ typical (1.2 V, 25 C) and fast (1.32 V, -40 C).
      - shingle.slow.spef, shingle.typ.spef, shingle.fast.spef
      - parasitics of the routed chip at each corner, as the routed stages extract them
    * - SDC
-     - func.sdc, shift.sdc, capture.sdc, bist.sdc
+     - func.sdc, shift.sdc, capture.sdc, bist.sdc, and scan_enable.sdc from release 1.2
      - the constraints of each mode on the routed chip, with propagated clocks
 
-``make handoff-readback`` reads the views back, the abstract under a board
-netlist in every mode and corner and the flat netlist with its SPEF in func
-mode, and fails if one does not read or link or if an SPEF annotates less
-than 95% of the nets. Its findings on the views of run 12 are in the run
+Forwarded clock
+---------------
+
+In release 1.2's Liberty view out_clk is an output clock pin with a rising
+arc from clk, in tables over input slew and load, and each east output
+(out_data, out_valid, out_frame, and shot_start and laser_trig, which
+func.sdc also times against out_clk) has a rising-edge arc from out_clk. The
+model writer cannot relate an output to a clock that the chip forwards, so
+these arcs carry the flat run's delays at the 10 pF board load, divided by
+the SDC's cell derates (0.95 early, 1.05 late), which the hand-off SDC
+applies again. A timer that reads them with those derates gets the flat
+figures below. The read-back compares all 126 figures with the flat netlist
+and its SPEF and allows 20 ps; the largest difference is 17 ps (out_data[0],
+slow).
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - out_clk from clk, early and late
+     - east outputs from out_clk, least
+     - east outputs from out_clk, most
+   * - slow
+     - 7.704 to 8.579 ns
+     - 1.470 ns
+     - 3.661 ns
+   * - typical
+     - 4.792 to 5.336 ns
+     - 0.723 ns
+     - 2.258 ns
+   * - fast
+     - 3.304 to 3.677 ns
+     - 0.363 ns
+     - 1.497 ns
+
+The least figure is the earliest change of any east output after an out_clk
+edge, and the most is its latest settling, both at the pad with the board
+load. A board that loads the outputs otherwise must take the delays from the
+flat netlist, since the arcs are single values.
+
+``make handoff-readback`` reads the views back (``make eco2-readback`` for
+release 1.2), the abstract under a board netlist in every mode and corner
+and the flat netlist with its SPEF in func mode (and in scan_enable mode
+for 1.2), and fails if one does not read or link or if an SPEF annotates
+less than 95% of the nets. Its findings on the views of run 12 are in the run
 record Hand-off read-back, and three of them matter to a user of the views.
 
-* The Liberty view cannot time the east outputs against out_clk. It has no
-  arc from clk to the out_clk pin, and the SDC defines out_clk from a pin
-  inside the chip, so on the abstract the east outputs carry only their
-  delay from clk. Their timing against out_clk must be taken from the flat
-  netlist with its SPEF.
+* The Liberty views of releases 1.0 and 1.1 cannot time the east outputs
+  against out_clk. They have no arc from clk to the out_clk pin, and the SDC
+  defines out_clk from a pin inside the chip, so on the abstract the east
+  outputs carry only their delay from clk. Release 1.2's view carries the
+  arcs described under Forwarded clock.
 * The Liberty view describes func mode only. The shift and capture SDCs
   read on it, but the arcs are not those of the test modes.
 * The Liberty view's output pins keep the pad's max_capacitance (2.10 pF at
@@ -616,13 +660,17 @@ clean checkout of commit cb73eba, gave SIGNOFF PASS with every own check
 passing, and the release run on its build (run 15) gave SIGNOFF PASS at the
 release bars. The figures of this document come from the closure pass
 (run 12), whose netlist and layout are byte for byte those of the closing
-pass.
+pass. Release 1.2 (run 20, commit 86b956c) was signed off the same way, with
+the kit's extra DRC rules counted, and has release 1.1's timing and
+function. The forwarded clock figures under Hand-off views come from its
+read-back.
 
 These items are known and stay open:
 
-* The Liberty view has no arc to out_clk, so the east outputs must be timed
-  against out_clk on the flat netlist with its SPEF, as described under
-  Hand-off views.
+* The east outputs' arcs from out_clk in release 1.2's Liberty view are
+  single values at the 10 pF board load and hold the flat figures only with
+  the hand-off SDC's derates. The views of releases 1.0 and 1.1 have no arc
+  to out_clk at all.
 * The flow's extraction, from which the hand-off SPEF comes, reads setup up
   to 86 ps worse and hold up to 16 ps better than sign-off's, as the run
   record Flow against sign-off explains.

@@ -977,3 +977,77 @@ The two changes use six of the 111 spare groups, so the next ECO starts with
 105 whole groups. Around the RANK register and along the north edge the
 nearest whole group is then farther than 150 um for some flops, which the
 run record of the ECO lists.
+
+Release 1.2
+===========
+
+Release 1.2 has release 1.1's function, netlist and signal wires. It changes
+what the kit's extra DRC rules found in 1.1's GDS, and what the hand-off
+views left out, as a metal-only clean-up of 1.1's routed database. No cell,
+no signal net and no layer below TopMetal1 changes, and the device fill is
+1.1's, so the base and lower metal masks are reused.
+
+Pad links
+---------
+
+The grid joins each north and south core supply pad to the core ring with a
+link: a TopMetal2 strap of 40 um from a VDD pad's rail to the outer ring, or
+a TopMetal1 strap of 43 to 66 um from a VSS pad's rail to the inner ring,
+tied to the ring's TopMetal2 by via arrays. The kit asks for slots in
+TopMetal wider than 30 um (Slt.c), which the eight links are. Release 1.2
+draws each link again as pieces of at most 25 um side by side, within the
+link's old span:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pads
+     - layer
+     - link before
+     - pieces
+     - gap
+   * - four VDD
+     - TopMetal2
+     - 40 um
+     - 2 of 17 um
+     - 6 um
+   * - u_pad_vss_north, u_pad_vss_south0
+     - TopMetal1
+     - 63.3 and 66.3 um
+     - 3 of 19.1 and 3 of 20.1 um
+     - 3 um
+   * - u_pad_vss_south1, u_pad_vss_south2
+     - TopMetal1
+     - 42.9 and 45.9 um
+     - 2 of 20.0 and 2 of 21.5 um
+     - 3 um
+
+A TopMetal2 piece is wider than 5 um and runs over 50 um beside the next, so
+the kit's TM2.bR asks 5 um between them. Pieces narrower than 30 um need no
+slot, and their joins with the pad rail and the 5 um ring stay below the
+rule too. Each TopMetal1 piece gets its own via arrays to the ring, between
+the vias that the mesh straps already have there. The links keep 85% to 93%
+of their metal, and static IR drop stays inside its limit on both rails.
+
+Fill
+----
+
+The tile fill of releases 1.0 and 1.1 placed its squares on a grid of its
+own in each piece of free area, so squares of neighbouring pieces could come
+closer than the kit's 0.42 um at their corners (M2Fil.b, M3Fil.b, M5Fil.b).
+Release 1.2 fills Metal2, Metal3 and Metal5, whose fill broke that rule,
+again with every pass on one grid from the die's lower left corner, so that
+squares of one pass are always a pitch apart and the second pass keeps
+0.6 um from the first. The other layers keep 1.1's fill, which meets its
+spacing rule across the whole die. Global densities stay within 0.7
+points of 1.1's, and the least dense 800 um window of Metal2 falls from 30.0%
+to 28.3%, above the kit's 25%.
+
+Hand-off views
+--------------
+
+The views carry the SDC of all five modes, scan_enable included, and the
+Liberty view carries out_clk. The model writer gives out_clk no arc while a
+generated clock reaches it, so out_clk's arc from clk comes from a second
+model with out_clk timed as data, and each east output gets arcs from
+out_clk with the flat run's delays (the integration notes, Hand-off views).
