@@ -15,48 +15,57 @@ SG13G2, at 115 MHz at the slow corner (1.08 V, 125 C).
 
 ## Targets and results
 
-Two releases are signed off. Release 1.0 is the placed and routed design;
+Three releases are signed off. Release 1.0 is the placed and routed design;
 release 1.1 is a metal-only ECO on its routed database that holds RANK at
 the median or below and delays scan_en for hold
-([run record 16](runs/16-release-1.1-eco.rst)). `make signoff` on a clean
-clone of commit 93833b5 rebuilt release 1.0 with its netlist, DEF and GDS
-content equal to the released ones, made the ECO, and gave SIGNOFF PASS for
-`shingle` and for `shingle-eco1`, with every own check passing
-([run record 18](runs/18-release-1.1-closing.rst)). Release 1.0's figures
-come from its closing pass ([run 13](runs/13-closing-pass.rst)), and the
-rebuilt 1.0 gave the same ones.
+([run record 16](runs/16-release-1.1-eco.rst)); release 1.2 is a metal
+clean-up of 1.1 that splits the supply pad links below the slot width and
+fills three metal layers again, so that the kit's whole DRC deck passes, and
+hands off a Liberty view with out_clk and the SDC of every mode
+([run record 19](runs/19-release-1.2-cleanup.rst)). `make signoff` on a
+clean clone of commit 86b956c rebuilt releases 1.0 and 1.1 with their
+netlist, DEF and GDS content equal to the released ones, made the clean-up,
+and gave SIGNOFF PASS for `shingle`, `shingle-eco1` and `shingle-eco2`, the
+last with the kit's extra rules counted and no marker, with every own check
+passing; `signoff run signoff/shingle_eco2.toml --release` gave SIGNOFF PASS
+([run record 20](runs/20-release-1.2-closing.rst)).
+Release 1.0's figures come from its closing pass
+([run 13](runs/13-closing-pass.rst)), and the rebuilt 1.0 gave the same
+ones.
 
-| target | limit | release 1.0 | release 1.1 | run |
-|---|---|---|---|---|
-| event rate over the accumulation window | at least 115 M events/s | 115.002 | 115.002 | bench `+test=workload` |
-| fuse pass | at most 522 cycles | 519 | 519 | bench `+test=workload` |
-| RANK at the median or below | every write | not met: a write of 15 keeps rank 9 | 15 reads back 4 | bench `+test=rank_limit`, [review E1](doc/design_review.rst) |
-| setup, every mode, slow, typical and fast corners, 5% OCV | met | +0.674 ns (func, slow) | +0.674 ns (func, slow) | sign-off slack |
-| hold, every mode and corner | met | +0.057 ns (fast) | +0.057 ns (fast) | sign-off slack |
-| scan_en against the 25 MHz test clock, input 0 to 18 ns | met | hold -1.925 ns (slow), -0.893 ns (fast); not in 1.0's sign-off | hold +1.085 ns (slow), +0.332 ns (fast); sign-off mode `scan_enable` | `make scan-enable-tree`, [review E2](doc/design_review.rst) |
-| static IR drop at the workload power, VDD and VSS | at most 1.6% (2% at 1.25 times) | VDD 1.04% (12.5 mV), VSS 0.96% (11.5 mV) at 122.5 mW | the same | sign-off ir, over a fuse pass while a frame streams out |
-| idle standard-cell power against full load | at most 15% | 10.0% | 10.0% | `make power-idle` |
-| flops behind clock gates | at least 95% | 97.2% | 97.2% | `make gate-share` |
-| root clock gate enables | at least 10% of the period in hand | 71.6% (6.225 ns, func) | 71.6% | `make clock-gates` |
-| spare-cell group from every flop | at most 150 um | 128.1 um | 128.1 um as placed; 207.3 um from a whole group, 105 of 111 groups whole | `make spare-distance`, `make eco1-spare-coverage` |
-| decap and filler in free row space | all | no empty site | no empty site | `make fill-coverage` |
-| eight scan chains balanced | within 5% | 504 to 505 flops (0.2%) | the same chains | `make check_scan` |
-| scan shift through every chain, final netlist | passes | passes | passes | `make scan-shift` |
-| BIST on every macro, final netlist | passes | passes, and finds injected faults | the same | `make bist-netlist` |
-| no control output unknown after reset, final netlist | passes | passes | passes | `make reset-x` |
-| east outputs change only at out_clk edges, through every reset | passes | passes in every bench run | the same | bench, [review C2](doc/design_review.rst) |
-| antenna, LVS | clean | clean | clean | sign-off antenna, lvs |
-| DRC with pads, seal ring and fill | clean | no counted marker | no counted marker | sign-off drc |
-| kit's extra DRC rules | clean | not run | not met: 37 markers in 5 classes, all in 1.0's fill or frozen TopMetal, listed | [run 17](runs/17-extra-drc-rules.rst) |
-| fill density | within every window | passes | passes | sign-off drc |
-| metal-only change | no cell added, removed, moved or resized; TopMetal1 and 2 kept | n/a | 0, 0, 0, 0; 53 nets rerouted; only Metal2 to Metal5 and Via1 to Via4 differ | sign-off frozen and goals, `make eco1-gds-xor` |
-| global routing | no overflow | 0 edges, and 0 with 0.10 more held back | incremental | [run 08](runs/08-global-route-overflow.rst) |
-| cells after synthesis | at most 40,000 (twice the planned 20,000) | 20,033 | 20,042 (patched RTL) | sign-off size |
-| die area, frozen at RTL freeze | at most 7,774,496 um2 | 2692 x 2888 um (7,774,496 um2) | the same | sign-off goals |
-| core utilization | 54% at the floorplan | 54.0% of the frozen core (56.7% routed) | the same | floorplan stage of run 13, [run 07](runs/07-frozen-outline.rst) |
-| RTL against the final netlist | every register | 4,027 of 4,027 proved | 4,027 of 4,027 proved against the patched RTL | sign-off rtl |
-| coverage, lines and branches | at least 90% | 99.4%, 99.1% | 99.4%, 99.1% | sign-off coverage |
-| mutants caught, all and control | 85%, 70% | 90%, 100% | 90%, 100% | sign-off mutants, [run 11](runs/11-surviving-mutants.rst) |
+| target | limit | release 1.0 | release 1.1 | release 1.2 | run |
+|---|---|---|---|---|---|
+| event rate over the accumulation window | at least 115 M events/s | 115.002 | 115.002 | 115.002 | bench `+test=workload` |
+| fuse pass | at most 522 cycles | 519 | 519 | 519 | bench `+test=workload` |
+| RANK at the median or below | every write | not met: a write of 15 keeps rank 9 | 15 reads back 4 | 15 reads back 4 | bench `+test=rank_limit`, [review E1](doc/design_review.rst) |
+| setup, every mode, slow, typical and fast corners, 5% OCV | met | +0.674 ns (func, slow) | +0.674 ns (func, slow) | +0.674 ns (func, slow) | sign-off slack |
+| hold, every mode and corner | met | +0.057 ns (fast) | +0.057 ns (fast) | +0.057 ns (fast) | sign-off slack |
+| scan_en against the 25 MHz test clock, input 0 to 18 ns | met | hold -1.925 ns (slow), -0.893 ns (fast); not in 1.0's sign-off | hold +1.085 ns (slow), +0.332 ns (fast); sign-off mode `scan_enable` | 1.1's wires; hold +1.117 ns (slow), +0.340 ns (fast) in the hand-off read-back on the flow's parasitics; sign-off mode `scan_enable` | `make scan-enable-tree`, [review E2](doc/design_review.rst) |
+| static IR drop at the workload power, VDD and VSS | at most 1.6% (2% at 1.25 times) | VDD 1.04% (12.5 mV), VSS 0.96% (11.5 mV) at 122.5 mW | the same | VDD 1.04% (12.5 mV), VSS 0.96% (11.5 mV) at 122.5 mW, with the split links | sign-off ir, over a fuse pass while a frame streams out |
+| idle standard-cell power against full load | at most 15% | 10.0% | 10.0% | 10.0% | `make power-idle` |
+| flops behind clock gates | at least 95% | 97.2% | 97.2% | 97.2% | `make gate-share` |
+| root clock gate enables | at least 10% of the period in hand | 71.6% (6.225 ns, func) | 71.6% | 71.6% | `make clock-gates` |
+| spare-cell group from every flop | at most 150 um | 128.1 um | 128.1 um as placed; 207.3 um from a whole group, 105 of 111 groups whole | as 1.1 | `make spare-distance`, `make eco1-spare-coverage` |
+| decap and filler in free row space | all | no empty site | no empty site | no empty site | `make fill-coverage` |
+| eight scan chains balanced | within 5% | 504 to 505 flops (0.2%) | the same chains | the same chains | `make check_scan` |
+| scan shift through every chain, final netlist | passes | passes | passes | passes | `make scan-shift` |
+| BIST on every macro, final netlist | passes | passes, and finds injected faults | the same | the same | `make bist-netlist` |
+| no control output unknown after reset, final netlist | passes | passes | passes | passes | `make reset-x` |
+| east outputs change only at out_clk edges, through every reset | passes | passes in every bench run | the same | the same | bench, [review C2](doc/design_review.rst) |
+| antenna, LVS | clean | clean | clean | clean | sign-off antenna, lvs |
+| DRC with pads, seal ring and fill | clean | no counted marker | no counted marker | no counted marker | sign-off drc |
+| kit's extra DRC rules | clean | not run | not met: 37 markers in 5 classes, all in 1.0's fill or frozen TopMetal, listed | clean: 863 rules, no marker; the 37 markers of 1.1 mended at their causes | [run 17](runs/17-extra-drc-rules.rst), sign-off drc of `shingle-eco2` |
+| fill density | within every window | passes | passes | passes; least Metal2 window 28.3% | sign-off drc |
+| metal-only change | no cell added, removed, moved or resized; the layers that the release keeps are unchanged | n/a | 0, 0, 0, 0; 53 nets rerouted; only Metal2 to Metal5 and Via1 to Via4 differ | 0, 0, 0, 0; only TopMetal1, TopMetal2, TopVia2 and the fill of Metal2, Metal3 and Metal5 differ from 1.1 | sign-off frozen and goals, `make eco1-gds-xor`, `make eco2-gds-xor` |
+| global routing | no overflow | 0 edges, and 0 with 0.10 more held back | incremental | unchanged | [run 08](runs/08-global-route-overflow.rst) |
+| cells after synthesis | at most 40,000 (twice the planned 20,000) | 20,033 | 20,042 (patched RTL) | 20,042 (patched RTL) | sign-off size |
+| die area, frozen at RTL freeze | at most 7,774,496 um2 | 2692 x 2888 um (7,774,496 um2) | the same | the same | sign-off goals |
+| core utilization | 54% at the floorplan | 54.0% of the frozen core (56.7% routed) | the same | the same | floorplan stage of run 13, [run 07](runs/07-frozen-outline.rst) |
+| RTL against the final netlist | every register | 4,027 of 4,027 proved | 4,027 of 4,027 proved against the patched RTL | 4,027 of 4,027 proved against the patched RTL | sign-off rtl |
+| coverage, lines and branches | at least 90% | 99.4%, 99.1% | 99.4%, 99.1% | 99.4%, 99.1% | sign-off coverage |
+| mutants caught, all and control | 85%, 70% | 90%, 100% | 90%, 100% | 90%, 100% | sign-off mutants, [run 11](runs/11-surviving-mutants.rst) |
+| east outputs timed against out_clk from the hand-off Liberty | every corner, within the read-back's 20 ps | no arc | no arc | arcs from out_clk, 17 ps at most from the flat run | `make eco2-readback`, [review E4](doc/design_review.rst) |
+| an SDC in the views for every sign-off mode | every mode | four, as its sign-off | four of five (no `scan_enable`) | five | `make eco2-handoff`, [review E5](doc/design_review.rst) |
 
 ## Releases
 
@@ -64,26 +73,35 @@ rebuilt 1.0 gave the same ones.
 |---|---|---|---|---|
 | 1.0 | cb73eba | df73295 | [13](runs/13-closing-pass.rst), [15](runs/15-release.rst) | the placed and routed chip; RANK may hold ranks above the median, and scan_en misses hold at the test clock edge |
 | 1.1 | 93833b5 | 390b93f | [16](runs/16-release-1.1-eco.rst), [17](runs/17-extra-drc-rules.rst), [18](runs/18-release-1.1-closing.rst) | metal ECO of 1.0: RANK limited to (GROUPS - 1) / 2, INFO revision 2, scan_en delayed through spare gates |
+| 1.2 | 86b956c | 732cf6f | [19](runs/19-release-1.2-cleanup.rst), [20](runs/20-release-1.2-closing.rst) | metal clean-up of 1.1: pad links split below the slot width, Metal2, Metal3 and Metal5 filled again on one grid, out_clk in the Liberty view, all five SDCs |
 
-Each release was signed off by `make signoff` on a clean clone of its design
-commit and by `signoff run ... --release` on that build (runs 15 and 18).
-Release 1.0 stays buildable: its RTL, constraints and flow scripts are as
-they were, and `make release1-rebuilt` holds the rebuilt netlist, DEF and
-GDS content to its digests in `eco/release-1.0.sha256`. Release 1.1 is made
-from it by `make eco1` into `build/eco1/`: the patched RTL, model and bench
-(`eco/rank_limit.patch`), the ECO stage `flow/eco1.tcl`, the GDS and the
-hand-off views, signed off by `signoff/shingle_eco1.toml`. Software tells
-the parts apart by INFO (0x010A on 1.0, 0x020A on 1.1) or by writing RANK
-with 15, which reads back 9 on 1.0 and 4 on 1.1.
+Take release 1.2. Each release was signed off by `make signoff` on a clean
+clone of its design commit and by `signoff run ... --release` (runs 15, 18
+and 20). Releases 1.0 and 1.1 stay buildable: the
+RTL, constraints and flow scripts of 1.0 are as they were, and
+`make release1-rebuilt` and `make release11-rebuilt` hold the rebuilt
+netlist, DEF and GDS content to the digests in `eco/release-1.0.sha256` and
+`eco/release-1.1.sha256`. Release 1.1 is made from 1.0 by `make eco1` into
+`build/eco1/`: the patched RTL, model and bench (`eco/rank_limit.patch`),
+the ECO stage `flow/eco1.tcl`, the GDS and the hand-off views, signed off by
+`signoff/shingle_eco1.toml`. Release 1.2 is made from 1.1 by `make eco2`
+into `build/eco2/`: the clean-up stage `flow/eco2.tcl`, the merged GDS, the
+refill `scripts/gds_refill.py` and the hand-off views, signed off by
+`signoff/shingle_eco2.toml` with the kit's extra rules counted. Software
+tells 1.0 from the later parts by INFO (0x010A on 1.0, 0x020A on 1.1 and
+1.2) or by writing RANK with 15, which reads back 9 on 1.0 and 4 on 1.1 and
+1.2; 1.1 and 1.2 differ only in metal that software cannot see.
 
 The hand-off views of each release are the GDS, LEF, Liberty at the slow,
 typical and fast corners, the final netlist, SPEF for each corner and one
-SDC for each mode, built into `build/handoff/` (1.0) and
-`build/eco1/handoff/` (1.1); run 10 read 1.0's back. The hand-off reports
-are the sign-off excerpts in `runs/signoff/` (DRC, LVS, power and IR of both
-rails), the IR maps `doc/ir_vdd.png` and `doc/ir_vss.png`, and the netlist
-simulations of [run 14](runs/14-netlist-simulations.rst) and of run 18.
-Chip integration and the board designer start from
+SDC for each mode, built into `build/handoff/` (1.0), `build/eco1/handoff/`
+(1.1) and `build/eco2/handoff/` (1.2). Only 1.2's Liberty view carries
+out_clk, and only its views carry `scan_enable.sdc`; `make eco2-readback`
+reads them back. The hand-off reports are the sign-off excerpts in
+`runs/signoff/` (DRC, LVS, power and IR of both rails), the IR maps
+`doc/ir_vdd.png` and `doc/ir_vss.png`, and the netlist simulations of
+[run 14](runs/14-netlist-simulations.rst) and of runs 18 and 20. Chip
+integration and the board designer start from
 [doc/integration.rst](doc/integration.rst).
 
 ## Status
@@ -94,7 +112,7 @@ constraints for the four modes and the scan enable mode; synthesis, the
 frozen floorplan, pad ring, power grid, scan insertion, placement, clock
 trees, spares, routing with no global overflow, filler, the ECO stages, GDS
 and hand-off views; the project's own sign-off checks; the integration
-notes; release 1.0 and the release 1.1 ECO.
+notes; release 1.0, the release 1.1 ECO and the release 1.2 clean-up.
 
 RTL freeze was declared at commit edbdacd and its outline, a core of
 1971.36 x 1954.26 um in a die of 2692 x 2888 um, is fixed in the floorplan
@@ -102,32 +120,32 @@ settings. Since release 1.0 the RTL is in the lock, and changes to it come
 only as ECO patches.
 
 Open and known:
-- The kit's extra DRC rules (review E3), run once on the release 1.1 GDS,
-  find 37 markers ([run 17](runs/17-extra-drc-rules.rst)): 29 fill-to-fill
-  spaces below 0.42 um at fill square corners on Metal2, Metal3 and Metal5,
-  which the same fill has in release 1.0 and which a fix of the tile fill or
-  a clean-up step of the next ECO would mend, and 8 TopMetal1 and TopMetal2
-  shapes wider than 30 um without slots where the grid's pad links meet the
-  core supply pads, which the ECO keeps frozen. None was fixed, so neither
-  release is clean under the extra rules, which sign-off leaves out above
-  10,000 cells.
+- Release 1.2's release run used the working build of its design commit,
+  whose 1.2 files equal the clean clone's by digest, and the record rows of
+  `shingle-eco2` came from runs of the figure checks on that build before
+  the closing pass wrote the same values (run 20).
+- Release 1.2 keeps 1.1's Metal1, Metal4 and TopMetal fill, which meets
+  the kit's spacing but was placed by the old per-area grids; a later change
+  of drawn metal on those layers needs the refill there too.
 - Release 1.0 keeps its two faults: RANK above the median, and scan_en hold
   at the test clock edge (testers must change scan_en at least 2 ns after
   the edge). Its sign-off configuration has no scan enable mode, since the
-  mode fails there; `make scan-enable-tree` reports its figures.
-- After the ECO, 121 flops near the RANK register and along the north edge
-  lie farther than 150 um from a whole spare group (207.3 um at most).
-- The unit bench of the register file runs on the 1.0 RTL only and still
-  holds 1.0's RANK rule and revision.
-- Release 1.1's hand-off views carry the SDC of the four modes that 1.0
-  hands off; the scan enable mode's constraints stand in
-  `constraints/scan_enable.sdc` and are not copied into the views.
+  mode fails there; `make scan-enable-tree` reports its figures. Releases
+  1.0 and 1.1 also keep the 37 markers of the kit's extra rules
+  ([run 17](runs/17-extra-drc-rules.rst)), which release 1.2 mends.
+- After the ECO of 1.1, 121 flops near the RANK register and along the
+  north edge lie farther than 150 um from a whole spare group (207.3 um at
+  most); release 1.2 uses no spare cell.
+- The east outputs' arcs from out_clk in release 1.2's Liberty view are
+  single values at the 10 pF board load, and reproduce the flat figures only
+  with the hand-off SDC's 5% cell derates. The model writer cannot relate an
+  output to a forwarded clock, so a script adds them from the flat run
+  (review E4). The Liberty views of 1.0 and 1.1 have no arc to out_clk.
 - The flow's extraction reads setup up to 86 ps worse and hold up to 15 ps
   better than sign-off's ([run 09](runs/09-flow-against-signoff.rst)); the
   ECO stage keeps a hold margin of 0.03 ns for it.
-- The hand-off Liberty view has no arc to the forwarded out_clk, so the east
-  outputs are timed only in the flat run, and its output pins keep the pad's
-  own max_capacitance (2.1 pF at slow), below the 10 pF board load that
+- The hand-off Liberty view's output pins keep the pad's own
+  max_capacitance (2.1 pF at slow), below the 10 pF board load that
   sign-off holds to the pad's delay tables
   ([run 10](runs/10-handoff-readback.rst)).
 - rst_n clears the stage registers behind the east pad registers at once,
@@ -138,8 +156,8 @@ Open and known:
 - The soft reset reaches the east pad registers through the stage registers'
   asynchronous clears, a path that static timing does not follow. It has at
   least one core cycle by design.
-- Three mutants still count as survivors in the sign-off report of both
-  releases; their formal proofs stand in `make mutant-proofs`
+- Three mutants still count as survivors in the sign-off report of every
+  release; their formal proofs stand in `make mutant-proofs`
   ([run 11](runs/11-surviving-mutants.rst)).
 - The scan stitch by location could, on another placement, put the output
   clock divider flop ahead of a flop that its clock drives, which hold repair
@@ -153,21 +171,26 @@ Open and known:
 The test command is `make ci` (run by `.ci/run`, about 20 minutes). It runs
 the sign-off command's lock, design, bench, coverage and mutants checks on
 release 1.0 and, with the patch applied to a copy, on release 1.1, the unit
-benches, synthesis and the layout flow through global placement with its
-constraint, macro and supply checks, the equivalence check of the placed
-netlist against the RTL, the early sign-off run on the placed layout, the
-floorplan plan check, the scan chain check and the scan shift simulation.
+benches, the register file's unit bench patched for release 1.1 on the
+patched RTL, synthesis and the layout flow through global placement with
+its constraint, macro and supply checks, the equivalence check of the
+placed netlist against the RTL, the early sign-off run on the placed
+layout, the floorplan plan check, the scan chain check and the scan shift
+simulation.
 
 `make signoff` rebuilds everything from committed files: synthesis, the
 layout flow through routing, filler and the ECO stage, the GDS and the
-hand-off views of release 1.0, its digests, then the release 1.1 ECO with
-its GDS and views, the sign-off command on both releases and the project's
-own checks on both (about two hours). `SIGNOFF_FLAGS=--record` renews
-`runs/signoff.csv`. `make eco1` builds release 1.1 alone from a built 1.0.
+hand-off views of release 1.0 and its digests, the release 1.1 ECO with its
+GDS, views and digests, and the release 1.2 clean-up with its GDS and
+views. It then runs the sign-off command on the three releases, release
+1.2's beside the other two because the kit's extra rules make it the
+longest, and the project's own checks on each (about 2 hours 15 minutes on 15 cores, run 20).
+`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make eco1` and
+`make eco2` build release 1.1 or 1.2 alone from a built predecessor.
 `make handoff`, `make ir-maps`, `make handoff-readback`, `make pad-drive`
-and `make signoff-excerpts` give 1.0's hand-off views and reports. `make all`
-stops at placement. Build results go to `build/`, which may be a link to a
-cache folder.
+and `make signoff-excerpts` give 1.0's hand-off views and reports, and
+`make eco2-readback` reads 1.2's views back. `make all` stops at placement.
+Build results go to `build/`, which may be a link to a cache folder.
 
 Tools the project needs on the machine:
 - `signoff`, the sign-off command, which judges the design; only SIGNOFF PASS
@@ -186,8 +209,8 @@ Tools the project needs on the machine:
 | `tb/`, `model/` | top-level testbench and its reference model |
 | `tests/` | unit benches, scan and netlist benches, formal mutant proofs |
 | `constraints/` | one SDC per mode: func, shift, capture, bist, and scan_enable for scan_en itself |
-| `flow/` | layout scripts by stage, in OpenROAD's commands, the release 1.1 ECO stage, and the GDS and own-check make includes |
-| `eco/` | release 1.1: the RTL, model and bench patch, its design description, make rules and release 1.0's digests |
+| `flow/` | layout scripts by stage, in OpenROAD's commands, the release 1.1 ECO and 1.2 clean-up stages, and the GDS and own-check make includes |
+| `eco/` | releases 1.1 and 1.2: the RTL, model and bench patches, the design description, make rules and the digests of releases 1.0 and 1.1 |
 | `scripts/` | own checks, hand-off reports and GDS assembly |
 | `tools/` | everything that names the team tools |
 | `signoff/` | sign-off configuration, locked limits and pending items |
