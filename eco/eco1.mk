@@ -94,22 +94,28 @@ eco1-spare-coverage:
 
 .PHONY: eco1-spare-coverage
 
-# Release 1.0 as rebuilt here against its digests: netlist and DEF byte for
-# byte, the GDS without the dates in its headers
-RELEASE1_DIGESTS := eco/release-1.0.sha256
-
-release1-rebuilt:
+# A release as rebuilt here against its digests: netlist and DEF byte for
+# byte, the GDS without the dates in its headers. Arguments: the digest file
+# and the release number.
+define release_rebuilt
 	@fail=0; \
+	test -s $(1) || { echo "$@ FAIL: no digests in $(1)"; exit 1; }; \
 	while read -r expected path; do \
 	  case $$path in \
 	    *.gds) actual=$$($(GDS_PYTHON) scripts/gds_digest.py $$path | cut -d' ' -f1) ;; \
 	    *) actual=$$(sha256sum $$path | cut -d' ' -f1) ;; \
 	  esac; \
-	  if [ -n "$$actual" ] && [ "$$actual" = "$$expected" ]; then echo "  $$path: $${actual:0:16} as release 1.0"; \
+	  if [ -n "$$actual" ] && [ "$$actual" = "$$expected" ]; then echo "  $$path: $${actual:0:16} as release $(2)"; \
 	  else echo "  $$path: $${actual:-unread} against $${expected:0:16}"; fail=1; fi; \
-	done < $(RELEASE1_DIGESTS); \
-	if [ $$fail -ne 0 ]; then echo "release1-rebuilt FAIL"; exit 1; fi; \
-	echo "release1-rebuilt PASS: netlist, DEF and GDS content equal release 1.0's"
+	done < $(1); \
+	if [ $$fail -ne 0 ]; then echo "$@ FAIL"; exit 1; fi; \
+	echo "$@ PASS: netlist, DEF and GDS content equal release $(2)'s"
+endef
+
+RELEASE1_DIGESTS := eco/release-1.0.sha256
+
+release1-rebuilt:
+	$(call release_rebuilt,$(RELEASE1_DIGESTS),1.0)
 
 .PHONY: release1-rebuilt
 

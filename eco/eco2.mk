@@ -60,19 +60,18 @@ eco2: eco2-handoff
 RELEASE11_DIGESTS := eco/release-1.1.sha256
 
 release11-rebuilt:
-	@fail=0; \
-	while read -r expected path; do \
-	  case $$path in \
-	    *.gds) actual=$$($(GDS_PYTHON) scripts/gds_digest.py $$path | cut -d' ' -f1) ;; \
-	    *) actual=$$(sha256sum $$path | cut -d' ' -f1) ;; \
-	  esac; \
-	  if [ -n "$$actual" ] && [ "$$actual" = "$$expected" ]; then echo "  $$path: $${actual:0:16} as release 1.1"; \
-	  else echo "  $$path: $${actual:-unread} against $${expected:0:16}"; fail=1; fi; \
-	done < $(RELEASE11_DIGESTS); \
-	if [ $$fail -ne 0 ]; then echo "release11-rebuilt FAIL"; exit 1; fi; \
-	echo "release11-rebuilt PASS: netlist, DEF and GDS content equal release 1.1's"
+	$(call release_rebuilt,$(RELEASE11_DIGESTS),1.1)
 
 .PHONY: release11-rebuilt
+
+# Release 1.2 as rebuilt here against the digests of its sign-off run. Its
+# netlist is 1.1's.
+RELEASE12_DIGESTS := eco/release-1.2.sha256
+
+release12-rebuilt:
+	$(call release_rebuilt,$(RELEASE12_DIGESTS),1.2)
+
+.PHONY: release12-rebuilt
 
 # Sign-off of release 1.2, the kit's extra rules counted. The extra rules
 # run on one thread for over three hours, so the run starts as soon as the
