@@ -20,6 +20,8 @@ include flow/own_checks.mk
 include flow/handoff_checks.mk
 include eco/eco1.mk
 include eco/eco2.mk
+include shingle8/shingle8.mk
+include shingle8/function.mk
 
 SIGNOFF_CORES ?= 4
 CI_DIR        := build/ci
