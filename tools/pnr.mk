@@ -17,8 +17,13 @@ PNR_SCRIPT_6_global_place  := flow/place.tcl
 PNR_SCRIPT_7_detail_place  := flow/detail_place.tcl
 
 # A stage reruns when the hash of its inputs changes, so a file that is only
-# touched reruns nothing. The first stage also hashes the netlist.
-PNR_COMMON_INPUTS := flow/settings.tcl flow/setup.tcl $(FUNC_SDC)
+# touched reruns nothing. The first stage also hashes the netlist. A
+# derivative's settings file (FLOW_SETTINGS), read over flow/settings.tcl,
+# and the files it names (FLOW_SETTINGS_INPUTS) are inputs of every stage.
+FLOW_SETTINGS        ?=
+FLOW_SETTINGS_INPUTS ?=
+export FLOW_SETTINGS
+PNR_COMMON_INPUTS := flow/settings.tcl flow/setup.tcl $(FUNC_SDC) $(FLOW_SETTINGS) $(FLOW_SETTINGS_INPUTS)
 PNR_INPUTS_1_floorplan := $(SYNTH_NETLIST)
 PNR_INPUTS_6_global_place := flow/scan_stitch.tcl
 
