@@ -10,7 +10,7 @@ ECO2_OWN     := $(ECO2_DIR)/own
 
 # The stage reruns when the content of the start layout or of its scripts
 # changes
-ECO2_INPUTS := flow/eco2.tcl flow/settings.tcl flow/setup.tcl flow/corners.tcl constraints/func.sdc \
+ECO2_INPUTS := flow/eco2.tcl flow/pad_links.tcl flow/settings.tcl flow/setup.tcl flow/corners.tcl constraints/func.sdc \
   $(ECO2_START).def
 
 $(ECO2_PNR)/eco2.hash: $(ECO2_INPUTS) FORCE

@@ -23,10 +23,20 @@ set_propagated_clock [all_clocks]
 define_scene shift_slow -mode shift -liberty $LIB_FILES
 define_scene shift_fast -mode shift -liberty $FAST_LIB_FILES
 
-set_mode func
-
 # Scenes that the reports cover, each with its corner
 set ::scene_corners {slow slow fast fast shift_slow slow shift_fast fast}
+
+# The scan enable change, where the settings time it
+if {$SCAN_ENABLE_SDC ne {}} {
+  set_mode scan_enable
+  read_sdc $SCAN_ENABLE_SDC
+  set_propagated_clock [all_clocks]
+  define_scene enable_slow -mode scan_enable -liberty $LIB_FILES
+  define_scene enable_fast -mode scan_enable -liberty $FAST_LIB_FILES
+  lappend ::scene_corners enable_slow slow enable_fast fast
+}
+
+set_mode func
 
 # The routed layout is also timed at the typical corner and in the capture
 # and BIST modes, as sign-off times it
@@ -48,6 +58,12 @@ proc add_routed_scenes {} {
     shift_slow slow shift_typ typ shift_fast fast
     capture_slow slow capture_typ typ capture_fast fast
     bist_slow slow bist_typ typ bist_fast fast
+  }
+  if {$::SCAN_ENABLE_SDC ne {}} {
+    set_mode scan_enable
+    define_scene enable_typ -mode scan_enable -liberty $::TYP_LIB_FILES
+    set_mode func
+    lappend ::scene_corners enable_slow slow enable_typ typ enable_fast fast
   }
 }
 

@@ -58,8 +58,11 @@ report_corners "Tree, before repair"
 # fast corner the estimates read short. The scan inputs' paths into the first
 # flops of their chains miss hold in shift mode, while in functional mode the
 # same paths fail setup only as crossings that can never be met from the pad.
-# Hold repair is let take that setup slack.
-hold_scan_enable_tree
+# Hold repair is let take that setup slack. The scan enable tree is held
+# as placement built it, unless its own mode times it here.
+if {$SCAN_ENABLE_SDC eq {}} {
+  hold_scan_enable_tree
+}
 repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN -skip_pin_swap
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN -allow_setup_violations
 

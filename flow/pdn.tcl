@@ -234,6 +234,11 @@ foreach inst [$block getInsts] {
     [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}] $arrays $shared]
 }
 
+# Links wider than the slot width, split here where the settings ask for it
+if {$PAD_LINK_SPLIT} {
+  source [file join [file dirname [info script]] pad_links.tcl]
+}
+
 # Every supply pin of a macro or pad on its net, and both rails joined up.
 # Pad supply pins are named after their nets in lower case.
 set unconnected {}

@@ -130,6 +130,34 @@ proc test_clock_root {net} {
   }
   return "no source within $depth cells"
 }
+# Functional clock of a flop: the same walk with test_mode low
+proc functional_clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return "undriven net [$net getName]"
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isPad]} {
+      return [[[$inst findITerm pad] getNet] getName]
+    }
+    set select [$inst findITerm S]
+    if {[$inst findITerm GCLK] ne "NULL"} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[cell_function $inst] in {A !(A)}} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {$select ne "NULL" && [dict exists $::test_mode_nets [$select getNet]]} {
+      set net [[$inst findITerm [expr {[dict get $::test_mode_nets [$select getNet]] ? "A1" : "A0"}]] getNet]
+    } else {
+      return [$inst getName]
+    }
+    if {$net eq "NULL"} {
+      return "open input of [$inst getName]"
+    }
+  }
+  return "no source within $depth cells"
+}
+
 set foreign_clocks {}
 foreach flop $flops {
   set net [[[lindex $flop 0] findITerm CLK] getNet]
@@ -193,6 +221,70 @@ proc walk_length {start order end} {
   }
   return $length
 }
+
+# Clock pairs whose flops the settings keep from following each other
+proc kept_apart {first second} {
+  foreach pair $::SCAN_STITCH_APART {
+    if {[lsort $pair] eq [lsort [list $first $second]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc hop_length {from to} {
+  expr {abs([lindex $from 1] - [lindex $to 1]) + abs([lindex $from 2] - [lindex $to 2])}
+}
+
+# A flop that follows one on a clock kept apart from its own trades places
+# with the flop further on that lengthens the chain least and leaves every
+# hop it touches between clocks that may meet. Synchronizer first stages
+# stay away from the chain's ends.
+proc keep_apart {order} {
+  set roots [lmap flop $order {functional_clock_root [[[lindex $flop 0] findITerm CLK] getNet]}]
+  set size [llength $order]
+  set trades 0
+  for {set position 1} {$position < $size} {incr position} {
+    if {![kept_apart [lindex $roots $position-1] [lindex $roots $position]]} continue
+    set best {}
+    for {set other [expr {$position + 1}]} {$other < $size - 2} {incr other} {
+      if {$position < 2 && [dict exists $::first_stages [lindex $order $other 0]]} continue
+      set trial_order $order
+      set trial_roots $roots
+      lset trial_order $position [lindex $order $other]
+      lset trial_order $other [lindex $order $position]
+      lset trial_roots $position [lindex $roots $other]
+      lset trial_roots $other [lindex $roots $position]
+      set fits 1
+      set added 0
+      foreach hop [lsort -unique -integer [list [expr {$position - 1}] $position [expr {$other - 1}] $other]] {
+        if {$hop + 1 >= $size} continue
+        if {[kept_apart [lindex $trial_roots $hop] [lindex $trial_roots $hop+1]]} {
+          set fits 0
+          break
+        }
+        set added [expr {$added + [hop_length [lindex $trial_order $hop] [lindex $trial_order $hop+1]] \
+          - [hop_length [lindex $order $hop] [lindex $order $hop+1]]}]
+      }
+      if {$fits && ($best eq {} || $added < [lindex $best 0])} {
+        set best [list $added $trial_order $trial_roots]
+      }
+    }
+    if {$best eq {}} {
+      error "[[lindex $order $position 0] getName]: no flop to trade places with in its chain"
+    }
+    lassign $best added order roots
+    incr trades
+  }
+  for {set position 1} {$position < $size} {incr position} {
+    if {[kept_apart [lindex $roots $position-1] [lindex $roots $position]]} {
+      error "[[lindex $order $position 0] getName] still follows a flop on a clock kept apart from its own"
+    }
+  }
+  incr ::apart_trades $trades
+  return $order
+}
+set apart_trades 0
 
 # Output pad gate: the gate that passes the core's out_data bit while
 # test_mode is low becomes a test mode mux with the chain on its other input
@@ -354,6 +446,9 @@ for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
     lset order $position [lindex $order $other]
     lset order $other $moved
   }
+  if {$SCAN_STITCH_APART ne {}} {
+    set order [keep_apart $order]
+  }
   set length [walk_length $start $order $end]
 
   # Scan input, SCD to the Q of the flop before, scan output
@@ -387,6 +482,10 @@ puts $report "\n$balance"
 close $report
 puts $balance
 puts "Scan chains: [dict size $first_stages] synchronizer first stages, none within two flops of a chain end"
+if {$SCAN_STITCH_APART ne {}} {
+  puts "Scan chains: no flop follows one on a clock kept apart from its own ([join $SCAN_STITCH_APART {, }]),\
+    after $apart_trades trades of places"
+}
 
 # Scan enable tree, built by the placement repairs to the Liberty's fanout limit
 set buffers 0

@@ -89,6 +89,10 @@ set MACRO_STRAP_WIDTH 3.0
 set MACRO_STRAP_PITCH 20.0
 set MACRO_STRAP_OFFSET 6.0
 
+# Supply pad links wider than the TopMetal slot width: kept whole (0), or
+# split into narrower pieces as the grid is built (1)
+set PAD_LINK_SPLIT 0
+
 # Scan: each flop master and its scan twin
 set SCAN_TWINS {
   sg13g2_dfrbp_1   sg13g2_sdfrbp_1
@@ -98,6 +102,10 @@ set SCAN_TWINS {
 }
 set SCAN_ENABLE_PORT scan_en
 set SCAN_CHAINS 8
+
+# Pairs of functional clocks, by their pads, whose flops the stitch keeps
+# from following each other in a chain
+set SCAN_STITCH_APART {}
 
 # Placement
 set PLACE_DENSITY 0.55
@@ -124,6 +132,9 @@ set FAST_LIB_FILES [list \
   $KIT_REF/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib \
   $KIT_REF/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib]
 set SHIFT_SDC constraints/shift.sdc
+
+# The scan enable change, timed and repaired from the clock tree on when set
+set SCAN_ENABLE_SDC {}
 
 # Clock trees: the cells' fanout limit of 8 holds on clocks too
 set CTS_CLUSTER_SIZE 8
@@ -182,3 +193,8 @@ set RC_CORNER_SCALE {slow 1.12 typ 1.0 fast 0.88}
 # hold keeps a margin.
 set ECO_SETUP_MARGIN 0.0
 set ECO_HOLD_MARGIN 0.03
+
+# A derivative's own settings, read over the ones above
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne {}} {
+  source $::env(FLOW_SETTINGS)
+}
