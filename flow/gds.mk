@@ -53,9 +53,12 @@ $(GDS_DIR)/shingle_merged.gds: $(GDS_DEF) $(GDS_DIR)/shingle_seal.gds scripts/gd
 	  --out $@ > $(@D)/shingle_merged.log 2>&1 || { tail -20 $(@D)/shingle_merged.log; exit 1; }
 	@cat $(@D)/shingle_merged.log $(@D)/shingle_merged.time
 
+# GDS_FILL_ARGS=--one-grid lays every pass on one grid from the die corner
+GDS_FILL_ARGS ?=
+
 $(GDS_FILE): $(GDS_DIR)/shingle_merged.gds scripts/gds_fill.py
 	/usr/bin/time -f "gds fill %e s" -o $(@D)/shingle_fill.time \
-	  $(GDS_PYTHON) scripts/gds_fill.py --in $< --out $@ \
+	  $(GDS_PYTHON) scripts/gds_fill.py --in $< --out $@ $(GDS_FILL_ARGS) \
 	  > $(@D)/shingle_fill.log 2>&1 || { tail -20 $(@D)/shingle_fill.log; exit 1; }
 	@cat $(@D)/shingle_fill.log $(@D)/shingle_fill.time
 

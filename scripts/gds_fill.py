@@ -45,11 +45,18 @@ METAL_FILL = [
 ]
 SECOND_PASS_SPACING = 0.6
 
+# The kit's fill spacing rules (AFil.b, GFil.c, M1Fil.b to M5Fil.b,
+# TM1Fil.b, TM2Fil.b), measured corner to corner as the deck does
+FILL_SPACING = {ACTIV: 0.42, GATPOLY: 0.8, 8: 0.42, 10: 0.42, 30: 0.42, 50: 0.42, 67: 0.42,
+                126: 3.0, 134: 3.0}
+
 
 def parse_arguments():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--in", dest="input", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--one-grid", action="store_true",
+                        help="every pass on one grid from the die corner, spacing checked across the die")
     return parser.parse_args()
 
 
@@ -82,8 +89,9 @@ def drawn_shapes(layout, top, layer, skipped):
     return region
 
 
-def fill_tiles(layout, area, tile, row_step, column_step):
-    """Copies of a tile of boxes (layer: x0, y0, x1, y1) placed over an area by fill_region."""
+def fill_tiles(layout, area, tile, row_step, column_step, origin=None):
+    """Copies of a tile of boxes (layer: x0, y0, x1, y1) placed over an area by fill_region,
+    on a grid from origin where one is given."""
     scratch = db.Layout()
     scratch.dbu = layout.dbu
     cell = scratch.create_cell("tile")
@@ -96,7 +104,7 @@ def fill_tiles(layout, area, tile, row_step, column_step):
     target.fill_region(area, cell.cell_index(), footprint,
                        db.Vector(um(layout, row_step[0]), um(layout, row_step[1])),
                        db.Vector(um(layout, column_step[0]), um(layout, column_step[1])),
-                       None)
+                       origin)
 
     # Copies, since a region made from an iterator reads the scratch layout later
     fill = {}
@@ -110,6 +118,16 @@ def square(size):
     return (0.0, 0.0, size, size)
 
 
+def spacing_faults(layout, fill, spacing):
+    """Fill shapes closer than the rule to another, corners and touching shapes included."""
+    shapes = fill.dup()
+    shapes.min_coherence = True
+    pairs = shapes.space_check(um(layout, spacing), False, db.Region.Euclidian, None, None, None)
+    if pairs.is_empty():
+        return db.Region()
+    return shapes.interacting(pairs.polygons(1))
+
+
 def main():
     arguments = parse_arguments()
     layout = db.Layout()
@@ -120,6 +138,7 @@ def main():
     die = db.Region(top.bbox_per_layer(layout.find_layer(189, 4)))
     inside = die.sized(-um(layout, DIE_MARGIN))
     die_area = die.area()
+    origin = die.bbox().p1 if arguments.one_grid else None
 
     # Outlines of all cells, and of the blocks that draw each layer
     outlines = db.Region()
@@ -141,19 +160,25 @@ def main():
             outlines.insert(top.shapes(index))
     outlines.merge()
 
-    print(f"{'layer':<10} {'fill':>10} {'fill %':>7} {'seconds':>8}")
+    print(f"{'layer':<10} {'fill':>10} {'fill %':>7} {'seconds':>8}" + (f" {'too close':>9}" if origin else ""))
+    too_close = 0
 
     def insert(name, layer, fill, start):
+        nonlocal too_close
         top.shapes(layout.layer(layer, FILL_DATATYPE)).insert(fill)
-        print(f"{name:<10} {fill.count():>10} {100.0 * fill.area() / die_area:>7.1f} "
-              f"{time.time() - start:>8.1f}")
+        line = f"{name:<10} {fill.count():>10} {100.0 * fill.area() / die_area:>7.1f} {time.time() - start:>8.1f}"
+        if origin is not None:
+            faults = spacing_faults(layout, fill, FILL_SPACING[layer]).count()
+            too_close += faults
+            line += f" {faults:>9}"
+        print(line)
 
     # Device fill, off every cell
     start = time.time()
     keep_out = outlines.sized(um(layout, OUTLINE_SPACING))
     for layer in (ACTIV, GATPOLY):
         keep_out += drawn_shapes(layout, top, layer, blocks).sized(um(layout, DEVICE_SPACING))
-    fill = fill_tiles(layout, inside - keep_out, DEVICE_TILE, *DEVICE_STEPS)
+    fill = fill_tiles(layout, inside - keep_out, DEVICE_TILE, *DEVICE_STEPS, origin)
     insert("Activ", ACTIV, fill[ACTIV], start)
     insert("GatPoly", GATPOLY, fill[GATPOLY], start)
 
@@ -164,15 +189,17 @@ def main():
         keep_out += block_outlines.get(layer, db.Region())
         area = inside - keep_out.sized(um(layout, spacing))
         size, pitch = first
-        fill = fill_tiles(layout, area, {layer: square(size)}, (pitch, 0.0), (0.0, pitch))[layer]
+        fill = fill_tiles(layout, area, {layer: square(size)}, (pitch, 0.0), (0.0, pitch), origin)[layer]
         if second is not None:
             size, pitch = second
             remaining = inside - (keep_out + fill).sized(um(layout, SECOND_PASS_SPACING))
             fill += fill_tiles(layout, remaining, {layer: square(size)},
-                               (pitch, 0.0), (0.0, pitch))[layer]
+                               (pitch, 0.0), (0.0, pitch), origin)[layer]
         insert(name, layer, fill, start)
 
     layout.write(arguments.out)
+    if too_close:
+        raise SystemExit(f"{too_close} fill shapes closer than the kit's spacing to other fill")
 
 
 if __name__ == "__main__":

@@ -7,13 +7,9 @@ import time
 
 import klayout.db as db
 
-from gds_fill import (ACTIV, DIE_MARGIN, FILL_DATATYPE, GATPOLY, METAL_FILL, SECOND_PASS_SPACING,
-                      block_cells, drawn_shapes, square, um)
+from gds_fill import (ACTIV, DIE_MARGIN, FILL_DATATYPE, FILL_SPACING, GATPOLY, METAL_FILL,
+                      SECOND_PASS_SPACING, block_cells, drawn_shapes, fill_tiles, spacing_faults, square, um)
 
-# The kit's fill spacing rules (AFil.b, GFil.c, M1Fil.b to M5Fil.b,
-# TM1Fil.b, TM2Fil.b), measured corner to corner as the deck does
-FILL_SPACING = {ACTIV: 0.42, GATPOLY: 0.8, 8: 0.42, 10: 0.42, 30: 0.42, 50: 0.42, 67: 0.42,
-                126: 3.0, 134: 3.0}
 LAYER_NAMES = {ACTIV: "Activ", GATPOLY: "GatPoly", 8: "Metal1", 10: "Metal2", 30: "Metal3",
                50: "Metal4", 67: "Metal5", 126: "TopMetal1", 134: "TopMetal2"}
 
@@ -29,38 +25,6 @@ def parse_arguments():
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=4)
     return parser.parse_args()
-
-
-def fill_tiles(layout, area, tile, row_step, column_step, origin):
-    """Copies of a tile placed over an area on one grid that starts at origin."""
-    scratch = db.Layout()
-    scratch.dbu = layout.dbu
-    cell = scratch.create_cell("tile")
-    footprint = db.Box()
-    for layer, corners in tile.items():
-        box = db.Box(*(um(layout, value) for value in corners))
-        cell.shapes(scratch.layer(layer, 0)).insert(box)
-        footprint += box
-    target = scratch.create_cell("target")
-    target.fill_region(area, cell.cell_index(), footprint,
-                       db.Vector(um(layout, row_step[0]), um(layout, row_step[1])),
-                       db.Vector(um(layout, column_step[0]), um(layout, column_step[1])),
-                       origin)
-    fill = {}
-    for layer in tile:
-        fill[layer] = db.Region()
-        fill[layer].insert(target.begin_shapes_rec(scratch.find_layer(layer, 0)))
-    return fill
-
-
-def spacing_faults(layout, fill, spacing):
-    """Fill shapes closer than the rule to another, corners and touching shapes included."""
-    shapes = fill.dup()
-    shapes.min_coherence = True
-    pairs = shapes.space_check(um(layout, spacing), False, db.Region.Euclidian, None, None, None)
-    if pairs.is_empty():
-        return db.Region()
-    return shapes.interacting(pairs.polygons(1))
 
 
 def fill_boxes(layout, top, layer):
