@@ -24,6 +24,11 @@ set plan_sides {
   south {8 {} {VDD 3 VSS 3 IOVDD 1 IOVSS 1}}
 }
 
+# A derivative's own figures, read over these
+if {[info exists ::env(PLAN_FILE)] && $::env(PLAN_FILE) ne {}} {
+  source $::env(PLAN_FILE)
+}
+
 set failures 0
 proc check {passed message} {
   if {$passed} {
