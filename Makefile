@@ -26,10 +26,19 @@ include shingle8/function.mk
 SIGNOFF_CORES ?= 4
 CI_DIR        := build/ci
 
-# Checks of every landing, in this order
+# Checks of every landing: shingle's and release 1.1's in this order, and
+# beside them the derivative's
 ci: export SYNTH_THREADS = 4
 ci:
+	$(MAKE) --no-print-directory -j 2 ci-releases ci-derivative
+
+ci-releases: export CHECKS_DIR = build/checks/ci
+ci-releases:
 	scripts/run_checks.sh signoff-function eco1-function unit eco1-unit-spi-regs flow-ci equiv-placed early-placed check_plan check-scan-placed scan-shift
+
+ci-derivative: export CHECKS_DIR = build/checks/ci-g8
+ci-derivative:
+	scripts/run_checks.sh g8-function g8-flow-ci g8-equiv-placed g8-early-placed g8-check-plan-placed
 
 # RTL and testbench
 signoff-function:
@@ -89,4 +98,4 @@ check-scan-final: $(PNR_DIR)/final.def
 scan-shift-final: $(PNR_DIR)/final.v
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$<
 
-.PHONY: all ci eco1-function signoff signoff-release12 signoff-releases signoff-run check-scan-final scan-shift-final signoff-function flow-ci early-placed early check-scan-placed
+.PHONY: all ci ci-releases ci-derivative eco1-function signoff signoff-release12 signoff-releases signoff-run check-scan-final scan-shift-final signoff-function flow-ci early-placed early check-scan-placed

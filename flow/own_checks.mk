@@ -77,7 +77,7 @@ fill-coverage:
 # slack in every mode at the slow corner on the sign-off command's parasitics
 CLOCK_GATE_DIR   := $(OWN_CHECKS_DIR)/clock_gates
 CLOCK_GATE_SPEF  ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
-CLOCK_GATE_MODES := func shift capture bist
+CLOCK_GATE_MODES ?= func shift capture bist
 CLOCK_GATE_LIBS  := \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \

@@ -25,3 +25,100 @@ g8-synth: g8-src
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(G8_SYNTH) DESIGN_JSON=$(G8_DESIGN)
 
 .PHONY: g8-src g8-synth
+
+# Layout: shingle's stages with the derivative's settings read over them
+G8_PNR  := $(G8_DIR)/pnr
+G8_FLOW := PNR_DIR=$(G8_PNR) SYNTH_DIR=$(G8_SYNTH) SYNTH_NETLIST=$(G8_SYNTH)/shingle.v DESIGN_JSON=$(G8_DESIGN) \
+  FLOW_SETTINGS=shingle8/settings.tcl FLOW_SETTINGS_INPUTS=constraints/scan_enable.sdc
+
+g8-floorplan: g8-synth
+	$(MAKE) --no-print-directory floorplan $(G8_FLOW)
+
+g8-place: g8-synth
+	$(MAKE) --no-print-directory place $(G8_FLOW)
+
+.PHONY: g8-floorplan g8-place
+
+# Floorplan and scan plan of the placed derivative, against its own figures
+G8_PLAN := PLAN_FILE=shingle8/plan.tcl FLOW_SETTINGS=shingle8/settings.tcl
+
+g8-check-plan: $(G8_PNR)/7_detail_place.def
+	$(G8_PLAN) $(MAKE) --no-print-directory check_plan CHECK_DEF=$<
+
+g8-picture: $(G8_PNR)/7_detail_place.def
+	$(MAKE) --no-print-directory picture $(G8_FLOW) PICTURE=doc/shingle8_placed.png
+
+.PHONY: g8-check-plan g8-picture
+
+# Spare cells, clock trees, routing, filler and the ECO on the routed layout
+g8-route: g8-synth
+	$(MAKE) --no-print-directory route $(G8_FLOW)
+
+g8-routed-picture: $(G8_PNR)/final.def
+	$(MAKE) --no-print-directory routed_picture $(G8_FLOW) ROUTED_PICTURE=doc/shingle8_routed.png
+
+.PHONY: g8-route g8-routed-picture
+
+# GDS: cells, wires, seal ring and pad labels merged as for shingle, with
+# every fill layer on one grid from the die corner
+g8-gds: g8-route
+	$(MAKE) --no-print-directory gds GDS_DIR=$(G8_PNR) GDS_DEF=$(G8_PNR)/final.def GDS_FILL_ARGS=--one-grid
+
+.PHONY: g8-gds
+
+# Checks of every landing: synthesis through global placement, whose stages
+# stop at an untimed port or endpoint, a constraint that matches nothing, an
+# illegal macro or an unconnected supply; the placed netlist against the RTL;
+# the constraints of the placed layout in every mode and corner; the plan
+g8-flow-ci: g8-synth
+	$(MAKE) --no-print-directory flow-ci $(G8_FLOW)
+
+g8-equiv-placed: g8-flow-ci
+	$(MAKE) --no-print-directory equiv-placed $(G8_FLOW)
+
+g8-early-placed: g8-flow-ci
+	signoff run signoff/shingle8.toml -j $(SIGNOFF_CORES) --early $(G8_PNR)/6_global_place.def --out $(CI_DIR)/g8-early
+
+g8-check-plan-placed: g8-synth
+	$(MAKE) --no-print-directory $(G8_PNR)/7_detail_place.def $(G8_FLOW)
+	$(MAKE) --no-print-directory g8-check-plan
+
+.PHONY: g8-flow-ci g8-equiv-placed g8-early-placed g8-check-plan-placed
+
+# Sign-off of the derivative alone, the kit's extra rules counted
+G8_SIGNOFF       := build/signoff/shingle8
+G8_SIGNOFF_CORES ?= 8
+
+g8-signoff-run:
+	signoff run signoff/shingle8.toml -j $(G8_SIGNOFF_CORES) --out $(G8_SIGNOFF) $(SIGNOFF_FLAGS)
+
+.PHONY: g8-signoff-run
+
+# The project's own checks on the derivative's final netlist and layout,
+# with its own settings, its own chain report and the sign-off run's
+# parasitics. The clock gates are read in the scan enable mode too.
+G8_OWN     := $(G8_DIR)/own
+G8_SCRIPTS := bist-netlist reset-x power-idle gate-share spare-distance fill-coverage clock-gates \
+  check_scan scan-shift g8-check-plan-final
+
+g8-scripts: export CHECKS_DIR = $(G8_DIR)/checks
+g8-scripts: export OWN_CHECKS_DIR = $(G8_OWN)
+g8-scripts: export FLOW_SETTINGS = shingle8/settings.tcl
+g8-scripts: export GATE_NETLIST = $(G8_PNR)/final.v
+g8-scripts: export LAYOUT_DEF = $(G8_PNR)/final.def
+g8-scripts: export CHECK_DEF = $(G8_PNR)/final.def
+g8-scripts: export SIGNOFF_OUT = $(G8_SIGNOFF)
+g8-scripts: export SCAN_NETLIST = $(G8_PNR)/final.v
+g8-scripts: export SCAN_REPORT = $(G8_PNR)/scan_chains.rpt
+g8-scripts: export SCAN_LOG = $(G8_DIR)/scan_shift.log
+g8-scripts: export NETLIST_REVISION = 2
+g8-scripts: export CLOCK_GATE_MODES = func shift capture bist scan_enable
+g8-scripts:
+	scripts/run_checks.sh $(G8_SCRIPTS)
+
+# Plan check of the final layout
+g8-check-plan-final:
+	@test -f "$(G8_PNR)/final.def" || { echo "g8-check-plan-final FAIL: no layout $(G8_PNR)/final.def"; exit 1; }
+	$(G8_PLAN) $(MAKE) --no-print-directory check_plan CHECK_DEF=$(G8_PNR)/final.def
+
+.PHONY: g8-scripts g8-check-plan-final

@@ -1,0 +1,30 @@
+# Layout settings of shingle8 over those of shingle
+
+# Floorplan: the outline fixed at the first floorplan for 54% utilization,
+# in um and with the core's origin. The spine is sized for the eight-group
+# sort networks, which have 62% of the ten-group cells, and the core is
+# centred in the height that the west pads give the die.
+set DIE_AREA {0 0 2592 2888}
+set CORE_AREA {360.48 593.46 2231.52 2294.46}
+set SPINE_WIDTH 300
+
+# The readout's address and data turn into the channel above the fused
+# buffers at their east corner. In the narrower core global routing left 5
+# tracks over there with shingle's 80 um channel and 3 with 110 um.
+set BUFFER_CHANNEL 150
+
+# That channel then holds spine cells too, and a single gcell over it kept
+# one track over after the repairs of global routing, on Metal3 under the
+# row adjustment. Metal5 keeps 10% back there instead of 15%, at about 7%
+# use over the die.
+set GRT_LAYER_ADJUSTMENTS {Metal4 0.15 Metal5 0.10}
+
+# Supply pad links split below the slot width as the grid is built
+set PAD_LINK_SPLIT 1
+
+# scan_en timed in its own mode from the clock tree on
+set SCAN_ENABLE_SDC constraints/scan_enable.sdc
+
+# ev_clk and spi_sclk have no path between them but a scan hop, which the
+# first stitch made and functional mode then timed at -2.5 ns
+set SCAN_STITCH_APART {{ev_clk spi_sclk}}
