@@ -12,6 +12,12 @@ synth = "$synth_dir/shingle.v"
 def = "$pnr_dir/final.def"
 gds = "$pnr_dir/shingle.gds"
 
+# The outline fixed at the first floorplan: 2592 x 2888 um, the core at 54%
+# utilization of this netlist and the die's height from the west pads
+[[goal]]
+figure = "die_area_um2"
+max = 7485696
+
 # Pad cells are timed and simulated from the kit's I/O Liberty
 [[corner]]
 name = "slow_1p08V_125C"
