@@ -6,17 +6,20 @@ OWN_CHECKS_DIR ?= build/own
 # The latest netlist: routed, else placed, else synthesized
 GATE_NETLIST ?= $(firstword $(wildcard build/pnr/final.v build/pnr/6_global_place.v) build/synth/shingle.v)
 
+# Bench folder, which a derivative sets to its patched copy
+NETLIST_TB_DIR ?= tests/netlist
+
 # Four states from unknown registers, with the kit's cell models and without
 # their timing
-NETLIST_SIM_FLAGS = $(SIM_FLAGS) +incdir+tests/netlist --seed $(SIM_SEED)
-NETLIST_BENCH_FILES := tests/netlist/spi_master.svh
+NETLIST_SIM_FLAGS = $(SIM_FLAGS) +incdir+$(NETLIST_TB_DIR) --seed $(SIM_SEED)
+NETLIST_BENCH_FILES := $(NETLIST_TB_DIR)/spi_master.svh
 
 # The kit has no model of the bond pad, which the hand-off netlist carries
 NETLIST_CELL_MODELS := tests/netlist/bondpad_70x70.v
 
 # One run: netlist, bench top, log, plusargs. The log ends with the exit status.
 define netlist_sim
-$(SIM) sim $(SIM_KIT_FILES) $(NETLIST_CELL_MODELS) $(1) tests/netlist/$(2).sv $(NETLIST_SIM_FLAGS) --top $(2) $(4) > $(3) 2>&1; echo "exit status $$?" >> $(3)
+$(SIM) sim $(SIM_KIT_FILES) $(NETLIST_CELL_MODELS) $(1) $(NETLIST_TB_DIR)/$(2).sv $(NETLIST_SIM_FLAGS) --top $(2) $(4) > $(3) 2>&1; echo "exit status $$?" >> $(3)
 endef
 
 # A run passed when its bench said so and the simulator ended cleanly
@@ -26,12 +29,13 @@ endef
 
 # Memory BIST: two clean runs from all-ones and random macro contents, then
 # one read data bit of a bank and of a fused buffer stuck at 0, which the fail
-# map must name
+# map must name. Buffer 1 is the last macro, after the banks.
+BIST_BUFFER1_MACRO ?= 11
 BIST_RUNS := ones random bank4 buffer1
 BIST_ARGS_ones := +memory_start=ones
 BIST_ARGS_random := +memory_start=random +seed=3
 BIST_ARGS_bank4 := +memory_start=ones +corrupt_macro=4
-BIST_ARGS_buffer1 := +memory_start=random +seed=5 +corrupt_macro=11
+BIST_ARGS_buffer1 := +memory_start=random +seed=5 +corrupt_macro=$(BIST_BUFFER1_MACRO)
 
 # INFO's revision field of the netlist under test
 NETLIST_REVISION ?= 1
@@ -73,7 +77,7 @@ reset-x:
 # Activity for power, from the netlist that the layout check writes out. The
 # simulator writes escaped instance names as they are in the VCD scopes, so
 # their brackets are escaped again for the name lookup of the power analysis.
-$(OWN_CHECKS_DIR)/power/%.vcd: $(OWN_CHECKS_DIR)/power/layout.v tests/netlist/power_tb.sv $(NETLIST_BENCH_FILES)
+$(OWN_CHECKS_DIR)/power/%.vcd: $(OWN_CHECKS_DIR)/power/layout.v $(NETLIST_TB_DIR)/power_tb.sv $(NETLIST_BENCH_FILES)
 	@echo "power activity $* on $<"
 	@$(call netlist_sim,$<,power_tb,$(OWN_CHECKS_DIR)/power/$*.log,+mode=$* +vcd=$@.raw)
 	@$(call netlist_sim_passed,$(OWN_CHECKS_DIR)/power/$*.log,POWER BENCH) || \
