@@ -38,7 +38,8 @@ ci-releases:
 
 ci-derivative: export CHECKS_DIR = build/checks/ci-g8
 ci-derivative:
-	scripts/run_checks.sh g8-function g8-flow-ci g8-equiv-placed g8-early-placed g8-check-plan-placed
+	scripts/run_checks.sh g8-function g8-unit-spi-regs g8-flow-ci g8-equiv-placed g8-early-placed g8-check-plan-placed \
+	  g8-netlist-benches
 
 # RTL and testbench
 signoff-function:

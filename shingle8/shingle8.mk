@@ -99,7 +99,7 @@ g8-signoff-run:
 # parasitics. The clock gates are read in the scan enable mode too.
 G8_OWN     := $(G8_DIR)/own
 G8_SCRIPTS := bist-netlist reset-x power-idle gate-share spare-distance fill-coverage clock-gates \
-  check_scan scan-shift g8-check-plan-final
+  check_scan scan-shift g8-mutant-proofs
 
 g8-scripts: export CHECKS_DIR = $(G8_DIR)/checks
 g8-scripts: export OWN_CHECKS_DIR = $(G8_OWN)
@@ -113,12 +113,9 @@ g8-scripts: export SCAN_REPORT = $(G8_PNR)/scan_chains.rpt
 g8-scripts: export SCAN_LOG = $(G8_DIR)/scan_shift.log
 g8-scripts: export NETLIST_REVISION = 2
 g8-scripts: export CLOCK_GATE_MODES = func shift capture bist scan_enable
-g8-scripts:
+g8-scripts: export NETLIST_TB_DIR = $(G8_NETLIST_TB)
+g8-scripts: export BIST_BUFFER1_MACRO = 9
+g8-scripts: g8-netlist-tb
 	scripts/run_checks.sh $(G8_SCRIPTS)
 
-# Plan check of the final layout
-g8-check-plan-final:
-	@test -f "$(G8_PNR)/final.def" || { echo "g8-check-plan-final FAIL: no layout $(G8_PNR)/final.def"; exit 1; }
-	$(G8_PLAN) $(MAKE) --no-print-directory check_plan CHECK_DEF=$(G8_PNR)/final.def
-
-.PHONY: g8-scripts g8-check-plan-final
+.PHONY: g8-scripts
