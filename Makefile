@@ -69,14 +69,15 @@ early: $(PNR_DIR)/7_detail_place.def
 # Sign-off: every result rebuilt to GDS, then the sign-off command and the
 # project's own checks on the final layouts. Release 1.0 is rebuilt and held
 # to its digests, the release 1.1 ECO is made on its layout and held to its
-# own, and release 1.2 is cleaned up from 1.1 and held to its digests.
-# Release 1.2's run, which counts the kit's extra rules, is the longest and
-# goes beside the rest.
+# own, and release 1.2 is cleaned up from 1.1 and held to its digests. The
+# derivative shingle8 is built to its GDS; its sign-off runs alone, by make
+# g8-signoff. Release 1.2's run, which counts the kit's extra rules, is the
+# longest and goes beside the rest.
 SIGNOFF_OUT ?= build/signoff/shingle
 
 signoff: export SYNTH_THREADS = 8
 signoff:
-	scripts/run_checks.sh route gds handoff release1-rebuilt eco1 release11-rebuilt eco2 release12-rebuilt
+	scripts/run_checks.sh route gds handoff release1-rebuilt eco1 release11-rebuilt eco2 release12-rebuilt g8-gds
 	$(MAKE) --no-print-directory -j 2 signoff-release12 signoff-releases
 
 signoff-release12: export CHECKS_DIR = build/checks/release12

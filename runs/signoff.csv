@@ -50,3 +50,20 @@ shingle-eco2,setup_slack_ns,0.673885
 shingle-eco2,synth_cells,20042
 shingle-eco2,timed_endpoints,74743
 shingle-eco2,wire_length_um,2.52843e+06
+shingle8,bench_event_rate_meps,115.002
+shingle8,bench_fuse_cycles,519
+shingle8,bench_power_window_end_ns,136376
+shingle8,bench_power_window_start_ns,131873
+shingle8,cell_area_um2,444397
+shingle8,core_area_um2,3.18264e+06
+shingle8,die_area_um2,7.4857e+06
+shingle8,excepted_endpoints,23088
+shingle8,exceptions,17
+shingle8,hold_slack_ns,0.069892
+shingle8,max_delays_ns,8.695
+shingle8,period_ns,8.695
+shingle8,power_mw,101.67
+shingle8,setup_slack_ns,1.02291
+shingle8,synth_cells,15838
+shingle8,timed_endpoints,66357
+shingle8,wire_length_um,2.05562e+06

@@ -99,7 +99,7 @@ g8-signoff-run:
 # parasitics. The clock gates are read in the scan enable mode too.
 G8_OWN     := $(G8_DIR)/own
 G8_SCRIPTS := bist-netlist reset-x power-idle gate-share spare-distance fill-coverage clock-gates \
-  check_scan scan-shift g8-mutant-proofs
+  check_scan scan-shift g8-mutant-proofs g8-scan-enable-tree
 
 g8-scripts: export CHECKS_DIR = $(G8_DIR)/checks
 g8-scripts: export OWN_CHECKS_DIR = $(G8_OWN)
@@ -119,3 +119,28 @@ g8-scripts: g8-netlist-tb
 	scripts/run_checks.sh $(G8_SCRIPTS)
 
 .PHONY: g8-scripts
+
+# scan_en from its pad against the test clock in the sign-off run's
+# scan_enable mode and parasitics, at each corner: a report of its tree and
+# its worst slack, which fails when a corner does not finish
+g8-scan-enable-tree:
+	@mkdir -p $(G8_OWN)/scan_enable
+	@for corner in $(SCAN_ENABLE_CORNERS); do \
+	  log=$(G8_OWN)/scan_enable/$$corner.log; \
+	  FLOW_SETTINGS=shingle8/settings.tcl CORNER=$$corner SIGNOFF_DIR=$(G8_SIGNOFF) \
+	    $(OPENROAD) -no_splash -exit scripts/scan_enable_tree.tcl > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] || ! grep -q "worst hold slack" $$log; then \
+	    tail -n 5 $$log; echo "g8-scan-enable-tree FAIL: $$corner did not finish"; exit 1; fi; \
+	  grep -E "^scan_en tree|^  worst" $$log; \
+	done; \
+	echo "g8-scan-enable-tree REPORT: figures above"
+
+.PHONY: g8-scan-enable-tree
+
+# The derivative alone from committed files: layout, GDS, its sign-off run
+# and its own checks
+g8-signoff: g8-gds
+	scripts/run_checks.sh g8-signoff-run g8-scripts
+
+.PHONY: g8-signoff
