@@ -245,3 +245,45 @@ over (E4 to E6). Release 1.2 fixes them as a metal clean-up of 1.1
      - ``eco/spi_regs_rank.patch`` turns a copy of the bench to 1.1's rule (every RANK value 0 to 15 written and read back, the rank port, INFO revision 2) and ``make eco1-unit-spi-regs`` runs it on the patched RTL, in CI. The 1.0 bench stays as it is.
      - ``make eco1-unit-spi-regs``; ``make unit-spi_regs`` for 1.0
      - passes on the patched RTL (18,871 checks); fails on 1.0's RTL with 36 errors; the 1.0 bench passes
+
+Derivative plan review
+======================
+
+The review of the derivative's plan and its locked limits raised four cases
+(Shingle-LHF specification, Derivative shingle8). The status is that of the
+derivative's first full pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 26 21 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - D1
+     - Run 20 took 134 min for three configurations. The derivative adds a build and a sign-off with the extra rules, about 94 min on a die of the same height, so one ``make signoff`` of four configurations takes about 3.2 to 3.7 h, and 4.5 to 5 h with a release run. Running it for every step of the derivative would leave little time for the work itself.
+     - serious
+     - The derivative is built and judged with its own configuration alone, ``make g8-signoff-run`` (sign-off of ``shingle8`` only, with its own output directory). The closing ``make signoff`` of all four configurations comes with the derivative's closure, started ahead of any other work, and its time is recorded. The release follows in a second part of the work, after the outline is locked.
+     - ``make g8-signoff-run``; the time of the closing ``make signoff`` in its run record
+     - ``shingle8`` signed off alone in 62 min, extra rules counted, SIGNOFF PASS (run 22); the closing ``make signoff`` of four configurations is pending
+   * - D2
+     - The repository held digests of releases 1.0 and 1.1 only. The derivative needs the one-grid fill on every layer and pad links split as the grid is built, and a change made for it to a shared fill or clean-up script would change release 1.2's GDS with no check noticing.
+     - serious
+     - ``eco/release-1.2.sha256`` holds release 1.2's DEF (479c6a9aa19de0b4), GDS content (252680ebb744cf51) and netlist (a44cbed92135cecb, equal to 1.1's), committed before any shared script changed. ``make release12-rebuilt`` holds the rebuild to it, and ``make signoff`` runs it beside ``release1-rebuilt`` and ``release11-rebuilt``. The derivative's fill and pad links are settings of its own, and 1.2's behaviour stays the default of every shared script.
+     - ``make release12-rebuilt`` within ``make signoff``: releases 1.0, 1.1 and 1.2 rebuilt from a clean clone and compared with their digests
+     - passes: the build steps of ``make signoff`` on a clean clone of 4b992e3, after the shared scripts changed, rebuilt 1.0, 1.1 and 1.2 equal to their digests (run 22); seen to fail on a changed digest
+   * - D3
+     - The locked limits hold the die area at ``shingle``'s 7,774,496 um2. With a 300 um spine the derivative's die is 2,592 x 2,888 um (7,485,696 um2), so a return to a 400 um spine would widen the outline by 3.9% and the lock would still pass.
+     - serious
+     - The outline is fixed at the first floorplan (Shingle-LHF specification, Derivative shingle8, Outline). The configuration ``shingle8`` carries a goal of at most 7,485,696 um2 on the die area, the plan check holds die and core to the fixed figures, and the figure goes into the locked limits before closure starts.
+     - sign-off goals of ``shingle8``; ``make g8-check-plan-placed`` in CI
+     - goal and CI check in place, the check seen to fail on release 1.0's placed layout (die and core); lock pending, the locked limits still allow 7,774,496 um2
+   * - D4
+     - The size check allows 1.5 times the locked ``cells``, so a ceiling of 34,000 fails only above 51,000 cells, three times the planned size of about 17,000.
+     - minor
+     - No change. As for ``shingle`` (R14), the setting is a ceiling at twice the planned size against a runaway netlist, because synthesis options by themselves can shift the count by half. The size follows from GROUPS and is judged from the counts by unit. The limits' comment says what the setting is.
+     - first synthesis of the derivative, cells by unit in a run record
+     - no change; run 21, 15,868 cells at GROUPS = 8, by unit beside GROUPS = 10

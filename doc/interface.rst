@@ -315,7 +315,7 @@ bits of STATUS show datapath state and follow the datapath reset.
      - INFO
      - RO
      - 0x020A
-     - [3:0] GROUPS, [15:8] revision: 2 on release 1.1, 1 on release 1.0.
+     - [3:0] GROUPS, [15:8] revision: 2 on release 1.1 and later, 1 on release 1.0. The derivative shingle8 reads 0x0208.
    * - 0x02
      - CTRL
      - RW

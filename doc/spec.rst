@@ -905,7 +905,9 @@ range, and the sign-off cell ceiling of 40,000 is double that. The ceiling only
 catches a runaway netlist, because synthesis options by themselves can shift the
 count by half, and the size itself is judged from the per-unit counts. The
 ceiling and the outline (die area at most 7,774,496 um2) became locked limits at
-RTL freeze.
+RTL freeze. Synthesis has kept every register by name and polarity since, and
+the same RTL now gives 20,065 cells at GROUPS = 10 and, with release 1.1's
+RANK patch, 15,868 at GROUPS = 8 (Derivative shingle8, Sizes).
 
 Release 1.1
 ===========
@@ -954,7 +956,9 @@ word's bit 8 took the decode of addresses 0 and 1 (ID and INFO both set it)
 and bit 9 the decode of address 0 (ID alone). The two decodes already exist
 in the read mux, so the ECO only swaps them on two gate inputs, and INFO then
 reads 0x020A while ID stays 0x5348. Software that cannot read INFO can also
-write RANK with 15 and read it back: 1.1 returns 4 and 1.0 returns 9.
+write RANK with 15 and read it back: 1.1 returns 4 and 1.0 returns 9. The
+eight-group derivative has the same revision, so its INFO reads 0x0208 and
+RANK returns 3 (Derivative shingle8, Telling the parts apart).
 
 Scan enable
 -----------
@@ -1051,3 +1055,375 @@ Liberty view carries out_clk. The model writer gives out_clk no arc while a
 generated clock reaches it, so out_clk's arc from clk comes from a second
 model with out_clk timed as data, and each east output gets arcs from
 out_clk with the flat run's delays (the integration notes, Hand-off views).
+
+Derivative shingle8
+===================
+
+``shingle8`` is the chip at GROUPS = 8, the group count that the requirements
+plan for. It has eight banks (RM_IHPSG13_2P_512x32_c2_bm_bist) and the two fused
+buffers (RM_IHPSG13_1P_512x32_c2_bm_bist), ten SRAMs in all, and release 1.1's
+function. Its 75 pads stand on the same sides in the same order as those of
+``shingle``, and its ports, clocks, modes, budgets and register map are the
+same, so it fits a module built for ``shingle``. Two banks and a quarter of each
+sort network are gone, which makes the die narrower. The sections above hold for
+the derivative, and this one gives what is different, with figures for
+GROUPS = 8.
+
+Source
+------
+
+The committed RTL stays at release 1.0. ``make g8-src`` copies ``rtl/``,
+``model/`` and ``tb/`` to ``build/g8/src`` and applies two patches to the copy,
+release 1.1's RANK patch (``eco/rank_limit.patch``) first and then
+``shingle8/groups.patch``, which sets the top's GROUPS to 8. The group count is
+written into the source because the sign-off bench takes the top as it stands.
+The bench reads GROUPS from INFO and needs no patch of its own. Every result of
+the derivative goes to ``build/g8``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - holds
+   * - ``shingle8/design.json``
+     - the design description, on the patched copy
+   * - ``signoff/shingle8.toml``
+     - the sign-off configuration ``shingle8``, with its locked limits and the goal on its die area
+   * - ``shingle8/settings.tcl``
+     - the layout settings, read over the flow's own (FLOW_SETTINGS)
+   * - ``shingle8/plan.tcl``
+     - the die and core that the plan check holds the layout to
+   * - ``shingle8/shingle8.mk``
+     - the make targets ``g8-synth``, ``g8-place``, ``g8-route``, ``g8-gds``, ``g8-signoff-run`` and ``g8-scripts``, and the CI targets ``g8-function``, ``g8-flow-ci``, ``g8-equiv-placed``, ``g8-early-placed`` and ``g8-check-plan-placed``
+
+The layout targets run ``shingle``'s stages with the derivative's settings, and
+CI runs its targets beside those of ``shingle``.
+
+Sizes
+-----
+
+With the synthesis script of ``shingle``, the derivative's source gives 15,868
+cells against 20,065 for the same source at GROUPS = 10 (run 21). The sort
+networks and the bank slices make up most of the difference, and the units that
+hold nothing per group stay within a few cells of their ten-group size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 24 24
+
+   * - unit
+     - instances
+     - cells at GROUPS 8
+     - cells at GROUPS 10
+   * - ``ev_rx``
+     - 1
+     - 1,064
+     - 1,059
+   * - ``acc_front``
+     - 1
+     - 186
+     - 217
+   * - ``bank_slice``
+     - 8 (10)
+     - 4,244
+     - 5,296
+   * - ``fuse_ctrl``
+     - 1
+     - 131
+     - 132
+   * - ``sort_net``
+     - 2
+     - 4,618
+     - 7,400
+   * - ``peak_engine``
+     - 1
+     - 922
+     - 931
+   * - ``readout``
+     - 1
+     - 895
+     - 903
+   * - ``shot_seq``
+     - 1
+     - 1,399
+     - 1,462
+   * - ``spi_slave``
+     - 1
+     - 129
+     - 128
+   * - ``ctrl_regs``
+     - 1
+     - 1,265
+     - 1,262
+   * - ``mbist``
+     - 1
+     - 728
+     - 856
+   * - other
+     -
+     - 287
+     - 419
+   * - total cells
+     -
+     - 15,868
+     - 20,065
+   * - registers
+     -
+     - 3,610
+     - 4,037
+   * - macros
+     -
+     - 10
+     - 12
+
+The planned size of the derivative is about 17,000 cells, and its locked cell
+ceiling of 34,000 is twice that, for the reason given under Cell count in
+Sizes and margins.
+
+Outline
+-------
+
+The outline was derived at the first floorplan, as under Die and core, and then
+fixed. After the scan swap the cells take 350,694 um2, and the eight banks and two
+buffers 1,364,641 um2. The spine is 300 um wide instead of 400 um, because the
+eight-input sort networks have 62% of the cells of the ten-input ones. The core
+width is rounded up to the site grid::
+
+    2 x 60 + 2 x 685.49 + 4 x 20 + 300 = 1,870.98 um, on the grid 1,871.04 um
+
+The pad ring and the supply ring gap are those of ``shingle``, so the die width is::
+
+    1,871.04 + 2 x (320 + 40) = 2,591.04 um, on the grid 2,592 um
+
+The core height gives 54% utilization and is rounded up to the row grid::
+
+    (350,694 + 1,364,641) / 0.54 / 1,871.04 = 1,697.7 um, on the grid 1,701.00 um (450 rows)
+
+The west side's 28 pads still set the die height of 2,888 um, so the die loses
+100 um in width only. The core is centred in the die's height on the row grid,
+with its lower left corner at (360.48, 593.46) um. A column of four banks is two
+facing pairs with 20 um between them, 1,099.08 um high, and the macro stack fits
+the core with 110.6 um to spare::
+
+    191.34 + 150 + 1,099.08 + 150 = 1,590.4 um
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - ``shingle8``
+     - ``shingle``
+   * - die
+     - 2,592 x 2,888 um
+     - 2,692 x 2,888 um
+   * - die area
+     - 7,485,696 um2
+     - 7,774,496 um2
+   * - core
+     - 1,871.04 x 1,701.00 um
+     - 1,971.36 x 1,954.26 um
+   * - core origin
+     - (360.48, 593.46) um
+     - (360.48, 468.72) um
+   * - spine
+     - 300 um
+     - 400 um
+   * - buffer channel
+     - 150 um
+     - 80 um
+   * - macros
+     - 1.36 mm2
+     - 1.67 mm2
+
+The netlist fills 53.9% of the core at the floorplan and 55% after placement.
+The sign-off configuration ``shingle8`` has a goal of at most 7,485,696 um2 on
+the die area, and the plan check in CI holds the placed die and core to the
+figures above.
+
+Macro placement and regions
+---------------------------
+
+The core keeps the arrangement of ``shingle`` (Floorplan, Core). Each column now
+holds four banks as two facing pairs, so no bank needs a channel of its own. The
+origins lie on the routing track grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 36 18
+
+   * - macros
+     - x (um)
+     - y (um)
+     - orientation
+   * - banks 0 to 3 (west)
+     - 440.64
+     - 934.92, 1,254.54, 1,494.36, 1,813.98
+     - MX, R0, MX, R0
+   * - banks 4 to 7 (east)
+     - 1,465.92
+     - 934.92, 1,254.54, 1,494.36, 1,813.98
+     - MX, R0, MX, R0
+   * - fused buffers
+     - 859.20, 1,316.16
+     - 593.46
+     - MX
+
+The pin channel of each pair is 99.8 um high, and the two pairs of a column stand
+back to back 20 um apart. Between the columns' halos the spine is 299.8 um wide.
+The fused buffers sit side by side at the bottom of the core with their pins up,
+centred under the spine, and the 320 capture registers stand within 75 um of
+their macros' pins. The west and east strips of 60 um hold the pad registers,
+the event FIFO sits in the north-west corner, and ``spi_slave``, ``ctrl_regs``
+and ``mbist`` fill the band of about 260 um along the north edge. ``readout``
+and ``shot_seq`` sit in the south-east, between the buffers and the east strip.
+
+The channel above the fused buffers is 150 um high, against 80 um in ``shingle``.
+The readout's address and data turn into it at the buffers' east corner, and in
+the narrower core global routing there overflowed by 5 tracks with an 80 um
+channel and by 3 with 110 um. Spine cells then spread into the wider channel,
+and one gcell over it still overflowed by a track after the repairs of global
+routing. Global routing therefore holds back 10% of Metal5 instead of 15%,
+which Metal5 can spare at about 7% use over the die. Metal2, Metal3 and Metal4
+are held back as in ``shingle``.
+
+Power grid and fill
+-------------------
+
+The grid has the structure of ``shingle`` (Floorplan, Power grid). The eight
+links from the north and south supply pads are drawn as the grid is built, as
+pieces of at most 25 um side by side (Release 1.2, Pad links), so no TopMetal
+shape needs a slot. Every layer is filled on one grid from the die's lower left
+corner, as release 1.2 refilled only Metal2, Metal3 and Metal5 (Release 1.2,
+Fill). The kit's fill spacing is checked across the whole die and finds no
+shapes too close on any layer.
+
+Scan chains and scan enable
+---------------------------
+
+The 3,610 flops form eight chains of 451 and 452 flops, a spread of 0.2%, from
+``ev_data[7:0]`` to ``out_data[7:0]`` as in ``shingle`` (Test, Scan). The
+stitch never lets an ev_clk flop and an spi_clk flop follow each other in a
+chain. The first stitch made one such hop, and functional mode timed it as a
+path between the two unrelated clocks at -2.5 ns. Trading the places of two
+flops removed it.
+
+scan_en is timed in its own mode, scan_enable, from the clock tree on, and the
+flow's hold repair fixes its paths like any others. The enable tree is therefore
+not held as placement built it, as it is for ``shingle``. This repair takes
+the place of the delay chain that release 1.1 built from spare gates (Release
+1.1, Scan enable).
+
+Function at eight groups
+------------------------
+
+The defaults and limits that follow GROUPS come out as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - item
+     - ``shingle8``
+     - ``shingle``
+   * - shots of each group in a default pixel of 64
+     - 8
+     - 7 for groups 0 to 3, 6 for the others
+   * - DITHER_MAX at reset and least value stored
+     - 7
+     - 9
+   * - RANK at reset and largest value stored
+     - 3
+     - 4
+   * - groups that a pulse must reach at the default rank
+     - 5
+     - 6
+   * - usable bins at the defaults
+     - 925
+     - 897
+   * - sort network comparators and depth
+     - 19 and 6
+     - 31 and 7
+   * - fuse pass
+     - 519 cycles
+     - 519 cycles
+   * - BIST_FAIL_MAP bits
+     - 10
+     - 12
+
+DITHER_MAX holds 7 to 15, since a write below 7 stores 7, and the draw of eight
+dithers takes at least 8 cycles. At the default BINS_PER_TICK of 14.0
+(0x0E00, or 3,584 in units of 1/256 bin) the usable limit is::
+
+    1023 - ((7 x 3,584 + 128) >> 8) = 1023 - 98 = 925 bins
+
+A write of RANK above 3 stores 3, so RANK runs from 0 to 3 and a fused bin is
+high only where at least five of the eight groups are high.
+
+The eight-input network has 19 comparators in 6 layers, and it sorts all 256
+zero-one inputs. The first register stage holds the first three layers and the
+second stage the last three, followed by the rank select. Wires are numbered
+from the bank they come from, and each comparator puts the smaller value on its
+first wire.
+
+===== ===== ================================
+layer stage comparators
+===== ===== ================================
+1     1     (0, 2) (1, 3) (4, 6) (5, 7)
+2     1     (0, 4) (1, 5) (2, 6) (3, 7)
+3     1     (0, 1) (2, 3) (4, 5) (6, 7)
+4     2     (2, 4) (3, 5)
+5     2     (1, 4) (3, 6)
+6     2     (1, 2) (3, 4) (5, 6)
+===== ===== ================================
+
+The network fits its two stages, so the fuse pass budget (Sizes and margins,
+Fuse pass cycle budget) holds unchanged. The pass takes 512 + 2 + 3 + 2 = 519
+cycles, 3 inside the bound of 522, and the workload run of the derivative's
+first full pass measured 519 (run 22). The clear sweep (516 cycles) and a BIST
+run (10,255 cycles) do not depend on GROUPS.
+
+BIST tests ten macros. Bank g sets bit g of BIST_FAIL_MAP, fused buffer 0 sets
+bit 8 and fused buffer 1 bit 9, and bits 15 to 10 read 0.
+
+Telling the parts apart
+-----------------------
+
+ID reads 0x5348 on every part. INFO gives GROUPS in bits 3 to 0 and the
+revision in bits 15 to 8, so software tells release 1.0, the ten-group parts of
+revision 2 and the derivative apart by INFO alone. Releases 1.1 and 1.2 share
+their netlist and read alike.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 12 14 16 22
+
+   * - part
+     - INFO
+     - GROUPS
+     - revision
+     - RANK after a write of 15
+     - BIST_FAIL_MAP
+   * - release 1.0
+     - 0x010A
+     - 10
+     - 1
+     - 9
+     - bits 11 to 0, buffers in 10 and 11
+   * - releases 1.1 and 1.2
+     - 0x020A
+     - 10
+     - 2
+     - 4
+     - bits 11 to 0, buffers in 10 and 11
+   * - ``shingle8``
+     - 0x0208
+     - 8
+     - 2
+     - 3
+     - bits 9 to 0, buffers in 8 and 9
+
+BIST_FAIL_MAP is GROUPS + 2 bits wide, and software must take the fused
+buffers' bits from INFO. Software that assumes ten groups would read a failing
+fused buffer of ``shingle8`` as a failing bank 8 or 9.
