@@ -3,10 +3,11 @@ Runs
 
 One row per run that decided something; each has a record beside this file.
 ``signoff.csv`` holds the main figures of the sign-off command for its
-record check, for ``shingle`` (release 1.0), ``shingle-eco1`` (release 1.1)
-and ``shingle-eco2`` (release 1.2); the command writes it with ``--record``
-(last from the release 1.2 closing pass, run 20), and it is committed as
-written.
+record check, for ``shingle`` (release 1.0), ``shingle-eco1`` (release 1.1),
+``shingle-eco2`` (release 1.2) and the derivative ``shingle8``; the command
+writes it with ``--record`` (the three releases' rows last from the release
+1.2 closing pass, run 20, and ``shingle8``'s from its first full pass, run
+22), and it is committed as written.
 Setup and hold are the worst slack at the slow and fast corners in func
 mode unless the record says otherwise.
 
@@ -202,3 +203,21 @@ mode unless the record says otherwise.
      - 0 edges
      - 0 counted, extra rules too
      - 56.7% of the core
+   * - 21 shingle8 first synthesis and outline
+     - 31daa18
+     - placement of the derivative on its fixed outline, cells by unit beside ten groups
+     - +0.47 (placed, ideal clocks)
+     - 0
+     - n/a
+     - 0 edges after a wider buffer channel and Metal5 at 0.10
+     - n/a
+     - 53.9% of its core
+   * - 22 shingle8 first full pass
+     - 233c62d
+     - the derivative routed, filled and signed off alone in five modes, extra rules counted; releases 1.0 to 1.2 rebuilt to their digests
+     - +1.023
+     - 0
+     - +0.070
+     - 0 edges
+     - 0 counted, extra rules too
+     - 57% of its core
