@@ -11,7 +11,12 @@ pixel accumulates. The chip is one flat level `shingle`: 75 pads, ten
 two-port and two single-port 512x32 SRAMs and about 20,000 cells on IHP
 SG13G2, at 115 MHz at the slow corner (1.08 V, 125 C).
 
-<img src="doc/layout_routed.png" alt="routed layout" width="360">
+<img src="doc/layout_routed.png" alt="routed layout" width="360"> <img src="doc/shingle8_routed.png" alt="routed layout of shingle8" width="347">
+
+The derivative `shingle8` (right) is the same chip at GROUPS = 8: eight
+banks and the two fused buffers, ten SRAMs and about 16,000 cells, with the
+same pads, ports, clocks, modes and register map, in a die of 2592 x 2888 um
+against 2692 x 2888 um.
 
 ## Targets and results
 
@@ -33,39 +38,49 @@ Release 1.0's figures come from its closing pass
 ([run 13](runs/13-closing-pass.rst)), and the rebuilt 1.0 gave the same
 ones.
 
-| target | limit | release 1.0 | release 1.1 | release 1.2 | run |
-|---|---|---|---|---|---|
-| event rate over the accumulation window | at least 115 M events/s | 115.002 | 115.002 | 115.002 | bench `+test=workload` |
-| fuse pass | at most 522 cycles | 519 | 519 | 519 | bench `+test=workload` |
-| RANK at the median or below | every write | not met: a write of 15 keeps rank 9 | 15 reads back 4 | 15 reads back 4 | bench `+test=rank_limit`, [review E1](doc/design_review.rst) |
-| setup, every mode, slow, typical and fast corners, 5% OCV | met | +0.674 ns (func, slow) | +0.674 ns (func, slow) | +0.674 ns (func, slow) | sign-off slack |
-| hold, every mode and corner | met | +0.057 ns (fast) | +0.057 ns (fast) | +0.057 ns (fast) | sign-off slack |
-| scan_en against the 25 MHz test clock, input 0 to 18 ns | met | hold -1.925 ns (slow), -0.893 ns (fast); not in 1.0's sign-off | hold +1.085 ns (slow), +0.332 ns (fast); sign-off mode `scan_enable` | 1.1's wires; hold +1.117 ns (slow), +0.340 ns (fast) in the hand-off read-back on the flow's parasitics; sign-off mode `scan_enable` | `make scan-enable-tree`, [review E2](doc/design_review.rst) |
-| static IR drop at the workload power, VDD and VSS | at most 1.6% (2% at 1.25 times) | VDD 1.04% (12.5 mV), VSS 0.96% (11.5 mV) at 122.5 mW | the same | VDD 1.04% (12.5 mV), VSS 0.96% (11.5 mV) at 122.5 mW, with the split links | sign-off ir, over a fuse pass while a frame streams out |
-| idle standard-cell power against full load | at most 15% | 10.0% | 10.0% | 10.0% | `make power-idle` |
-| flops behind clock gates | at least 95% | 97.2% | 97.2% | 97.2% | `make gate-share` |
-| root clock gate enables | at least 10% of the period in hand | 71.6% (6.225 ns, func) | 71.6% | 71.6% | `make clock-gates` |
-| spare-cell group from every flop | at most 150 um | 128.1 um | 128.1 um as placed; 207.3 um from a whole group, 105 of 111 groups whole | as 1.1 | `make spare-distance`, `make eco1-spare-coverage` |
-| decap and filler in free row space | all | no empty site | no empty site | no empty site | `make fill-coverage` |
-| eight scan chains balanced | within 5% | 504 to 505 flops (0.2%) | the same chains | the same chains | `make check_scan` |
-| scan shift through every chain, final netlist | passes | passes | passes | passes | `make scan-shift` |
-| BIST on every macro, final netlist | passes | passes, and finds injected faults | the same | the same | `make bist-netlist` |
-| no control output unknown after reset, final netlist | passes | passes | passes | passes | `make reset-x` |
-| east outputs change only at out_clk edges, through every reset | passes | passes in every bench run | the same | the same | bench, [review C2](doc/design_review.rst) |
-| antenna, LVS | clean | clean | clean | clean | sign-off antenna, lvs |
-| DRC with pads, seal ring and fill | clean | no counted marker | no counted marker | no counted marker | sign-off drc |
-| kit's extra DRC rules | clean | not run | not met: 37 markers in 5 classes, all in 1.0's fill or frozen TopMetal, listed | clean: 863 rules, no marker; the 37 markers of 1.1 mended at their causes | [run 17](runs/17-extra-drc-rules.rst), sign-off drc of `shingle-eco2` |
-| fill density | within every window | passes | passes | passes; least Metal2 window 28.3% | sign-off drc |
-| metal-only change | no cell added, removed, moved or resized; the layers that the release keeps are unchanged | n/a | 0, 0, 0, 0; 53 nets rerouted; only Metal2 to Metal5 and Via1 to Via4 differ | 0, 0, 0, 0; only TopMetal1, TopMetal2, TopVia2 and the fill of Metal2, Metal3 and Metal5 differ from 1.1 | sign-off frozen and goals, `make eco1-gds-xor`, `make eco2-gds-xor` |
-| global routing | no overflow | 0 edges, and 0 with 0.10 more held back | incremental | unchanged | [run 08](runs/08-global-route-overflow.rst) |
-| cells after synthesis | at most 40,000 (twice the planned 20,000) | 20,033 | 20,042 (patched RTL) | 20,042 (patched RTL) | sign-off size |
-| die area, frozen at RTL freeze | at most 7,774,496 um2 | 2692 x 2888 um (7,774,496 um2) | the same | the same | sign-off goals |
-| core utilization | 54% at the floorplan | 54.0% of the frozen core (56.7% routed) | the same | the same | floorplan stage of run 13, [run 07](runs/07-frozen-outline.rst) |
-| RTL against the final netlist | every register | 4,027 of 4,027 proved | 4,027 of 4,027 proved against the patched RTL | 4,027 of 4,027 proved against the patched RTL | sign-off rtl |
-| coverage, lines and branches | at least 90% | 99.4%, 99.1% | 99.4%, 99.1% | 99.4%, 99.1% | sign-off coverage |
-| mutants caught, all and control | 85%, 70% | 90%, 100% | 90%, 100% | 90%, 100% | sign-off mutants, [run 11](runs/11-surviving-mutants.rst) |
-| east outputs timed against out_clk from the hand-off Liberty | every corner, within the read-back's 20 ps | no arc | no arc | arcs from out_clk, 17 ps at most from the flat run | `make eco2-readback`, [review E4](doc/design_review.rst) |
-| an SDC in the views for every sign-off mode | every mode | four, as its sign-off | four of five (no `scan_enable`) | five | `make eco2-handoff`, [review E5](doc/design_review.rst) |
+The derivative `shingle8` has had its first full pass on its fixed outline
+([run 21](runs/21-shingle8-synthesis-floorplan.rst),
+[run 22](runs/22-shingle8-first-full-pass.rst)): `signoff run
+signoff/shingle8.toml` on the working build of commit 233c62d, all five
+modes at three corners with the kit's extra rules counted, gave SIGNOFF
+PASS, and every own check passed. It is not yet signed off as a release:
+its outline is not yet in the locked limits, it has no hand-off views, and
+neither a release run nor the closing `make signoff` of all four
+configurations has been made. Its column below gives the figures of run 22.
+
+| target | limit | release 1.0 | release 1.1 | release 1.2 | shingle8, first pass, not released | run |
+|---|---|---|---|---|---|---|
+| event rate over the accumulation window | at least 115 M events/s | 115.002 | 115.002 | 115.002 | 115.002 | bench `+test=workload` |
+| fuse pass | at most 522 cycles | 519 | 519 | 519 | 519 | bench `+test=workload` |
+| RANK at the median or below | every write | not met: a write of 15 keeps rank 9 | 15 reads back 4 | 15 reads back 4 | 15 reads back 3 | bench `+test=rank_limit`, [review E1](doc/design_review.rst) |
+| setup, every mode, slow, typical and fast corners, 5% OCV | met | +0.674 ns (func, slow) | +0.674 ns (func, slow) | +0.674 ns (func, slow) | +1.023 ns (func, slow) | sign-off slack |
+| hold, every mode and corner | met | +0.057 ns (fast) | +0.057 ns (fast) | +0.057 ns (fast) | +0.070 ns (fast) | sign-off slack |
+| scan_en against the 25 MHz test clock, input 0 to 18 ns | met | hold -1.925 ns (slow), -0.893 ns (fast); not in 1.0's sign-off | hold +1.085 ns (slow), +0.332 ns (fast); sign-off mode `scan_enable` | 1.1's wires; hold +1.117 ns (slow), +0.340 ns (fast) in the hand-off read-back on the flow's parasitics; sign-off mode `scan_enable` | hold +1.654 ns (slow), +0.645 ns (fast) by the flow's own tree and repair; sign-off mode `scan_enable` | `make scan-enable-tree`, [review E2](doc/design_review.rst) |
+| static IR drop at the workload power, VDD and VSS | at most 1.6% (2% at 1.25 times) | VDD 1.04% (12.5 mV), VSS 0.96% (11.5 mV) at 122.5 mW | the same | VDD 1.04% (12.5 mV), VSS 0.96% (11.5 mV) at 122.5 mW, with the split links | VDD 1.03% (12.4 mV), VSS 0.88% (10.5 mV) at 101.7 mW, links split | sign-off ir, over a fuse pass while a frame streams out |
+| idle standard-cell power against full load | at most 15% | 10.0% | 10.0% | 10.0% | 13.3% | `make power-idle` |
+| flops behind clock gates | at least 95% | 97.2% | 97.2% | 97.2% | 96.8% | `make gate-share` |
+| root clock gate enables | at least 10% of the period in hand | 71.6% (6.225 ns, func) | 71.6% | 71.6% | 73.2% (6.362 ns, func) | `make clock-gates` |
+| spare-cell group from every flop | at most 150 um | 128.1 um | 128.1 um as placed; 207.3 um from a whole group, 105 of 111 groups whole | as 1.1 | 126.8 um | `make spare-distance`, `make eco1-spare-coverage` |
+| decap and filler in free row space | all | no empty site | no empty site | no empty site | no empty site | `make fill-coverage` |
+| eight scan chains balanced | within 5% | 504 to 505 flops (0.2%) | the same chains | the same chains | 451 to 452 flops (0.22%) | `make check_scan` |
+| scan shift through every chain, final netlist | passes | passes | passes | passes | passes | `make scan-shift` |
+| BIST on every macro, final netlist | passes | passes, and finds injected faults | the same | the same | passes on ten macros, fail map of ten bits names the injected faults | `make bist-netlist` |
+| no control output unknown after reset, final netlist | passes | passes | passes | passes | passes | `make reset-x` |
+| east outputs change only at out_clk edges, through every reset | passes | passes in every bench run | the same | the same | passes in every bench run | bench, [review C2](doc/design_review.rst) |
+| antenna, LVS | clean | clean | clean | clean | clean | sign-off antenna, lvs |
+| DRC with pads, seal ring and fill | clean | no counted marker | no counted marker | no counted marker | no counted marker | sign-off drc |
+| kit's extra DRC rules | clean | not run | not met: 37 markers in 5 classes, all in 1.0's fill or frozen TopMetal, listed | clean: 863 rules, no marker; the 37 markers of 1.1 mended at their causes | clean: 863 rules, no marker | [run 17](runs/17-extra-drc-rules.rst), sign-off drc of `shingle-eco2` |
+| fill density | within every window | passes | passes | passes; least Metal2 window 28.3% | passes; every layer on one grid, 0 fill shapes too close | sign-off drc |
+| metal-only change | no cell added, removed, moved or resized; the layers that the release keeps are unchanged | n/a | 0, 0, 0, 0; 53 nets rerouted; only Metal2 to Metal5 and Via1 to Via4 differ | 0, 0, 0, 0; only TopMetal1, TopMetal2, TopVia2 and the fill of Metal2, Metal3 and Metal5 differ from 1.1 | n/a | sign-off frozen and goals, `make eco1-gds-xor`, `make eco2-gds-xor` |
+| global routing | no overflow | 0 edges, and 0 with 0.10 more held back | incremental | unchanged | 0 edges, Metal5 holding 10% back | [run 08](runs/08-global-route-overflow.rst) |
+| cells after synthesis | at most 40,000 (twice the planned 20,000) | 20,033 | 20,042 (patched RTL) | 20,042 (patched RTL) | 15,838 (ceiling 34,000, twice the planned 17,000) | sign-off size |
+| die area, frozen at RTL freeze | at most 7,774,496 um2 | 2692 x 2888 um (7,774,496 um2) | the same | the same | 2592 x 2888 um (7,485,696 um2), its own goal; fixed at its first floorplan | sign-off goals |
+| core utilization | 54% at the floorplan | 54.0% of the frozen core (56.7% routed) | the same | the same | 53.9% of its core at the floorplan (57% routed) | floorplan stage of run 13, [run 07](runs/07-frozen-outline.rst) |
+| RTL against the final netlist | every register | 4,027 of 4,027 proved | 4,027 of 4,027 proved against the patched RTL | 4,027 of 4,027 proved against the patched RTL | 3,602 of 3,602 proved against the patched RTL | sign-off rtl |
+| coverage, lines and branches | at least 90% | 99.4%, 99.1% | 99.4%, 99.1% | 99.4%, 99.1% | 99.4%, 99.1% | sign-off coverage |
+| mutants caught, all and control | 85%, 70% | 90%, 100% | 90%, 100% | 90%, 100% | 90%, 95%; the new survivor proved harmless (`make g8-mutant-proofs`) | sign-off mutants, [run 11](runs/11-surviving-mutants.rst) |
+| east outputs timed against out_clk from the hand-off Liberty | every corner, within the read-back's 20 ps | no arc | no arc | arcs from out_clk, 17 ps at most from the flat run | no views yet | `make eco2-readback`, [review E4](doc/design_review.rst) |
+| an SDC in the views for every sign-off mode | every mode | four, as its sign-off | four of five (no `scan_enable`) | five | no views yet | `make eco2-handoff`, [review E5](doc/design_review.rst) |
 
 ## Releases
 
@@ -77,11 +92,12 @@ ones.
 
 Take release 1.2. Each release was signed off by `make signoff` on a clean
 clone of its design commit and by `signoff run ... --release` (runs 15, 18
-and 20). Releases 1.0 and 1.1 stay buildable: the
-RTL, constraints and flow scripts of 1.0 are as they were, and
-`make release1-rebuilt` and `make release11-rebuilt` hold the rebuilt
-netlist, DEF and GDS content to the digests in `eco/release-1.0.sha256` and
-`eco/release-1.1.sha256`. Release 1.1 is made from 1.0 by `make eco1` into
+and 20). Releases 1.0 to 1.2 stay buildable: the
+RTL and constraints of 1.0 are as they were, the flow scripts keep their
+behaviour by default, and `make release1-rebuilt`, `make release11-rebuilt`
+and `make release12-rebuilt` hold the rebuilt netlist, DEF and GDS content
+to the digests in `eco/release-1.0.sha256`, `eco/release-1.1.sha256` and
+`eco/release-1.2.sha256`. Release 1.1 is made from 1.0 by `make eco1` into
 `build/eco1/`: the patched RTL, model and bench (`eco/rank_limit.patch`),
 the ECO stage `flow/eco1.tcl`, the GDS and the hand-off views, signed off by
 `signoff/shingle_eco1.toml`. Release 1.2 is made from 1.1 by `make eco2`
@@ -89,7 +105,7 @@ into `build/eco2/`: the clean-up stage `flow/eco2.tcl`, the merged GDS, the
 refill `scripts/gds_refill.py` and the hand-off views, signed off by
 `signoff/shingle_eco2.toml` with the kit's extra rules counted. Software
 tells 1.0 from the later parts by INFO (0x010A on 1.0, 0x020A on 1.1 and
-1.2) or by writing RANK with 15, which reads back 9 on 1.0 and 4 on 1.1 and
+1.2, 0x0208 on `shingle8`) or by writing RANK with 15, which reads back 9 on 1.0 and 4 on 1.1 and
 1.2; 1.1 and 1.2 differ only in metal that software cannot see.
 
 The hand-off views of each release are the GDS, LEF, Liberty at the slow,
@@ -114,12 +130,35 @@ trees, spares, routing with no global overflow, filler, the ECO stages, GDS
 and hand-off views; the project's own sign-off checks; the integration
 notes; release 1.0, the release 1.1 ECO and the release 1.2 clean-up.
 
+The derivative `shingle8`, part 1: its sources as patches on a copy, the
+first synthesis by unit, the outline fixed at its first floorplan (die
+2592 x 2888 um, core 1871.04 x 1701.00 um at 54%) with a goal on its die
+area and the plan check on it in CI, its layout through routing, the pad
+links split and the one-grid fill from the first pass, scan_en timed in its
+own mode by the flow, its first whole sign-off run and own checks (runs 21
+and 22), and its function, flow, equivalence and plan checks in CI. The
+flow serves it through `shingle8/settings.tcl`, and releases 1.0 to 1.2
+rebuilt to their digests after the shared scripts changed (run 22).
+
 RTL freeze was declared at commit edbdacd and its outline, a core of
 1971.36 x 1954.26 um in a die of 2692 x 2888 um, is fixed in the floorplan
 settings. Since release 1.0 the RTL is in the lock, and changes to it come
 only as ECO patches.
 
 Open and known:
+- `shingle8` is not released: its die area (7,485,696 um2) still has to go
+  into the locked limits, which allow `shingle`'s 7,774,496 um2 until then
+  (review D3), and its hand-off views, release run and the closing
+  `make signoff` of all four configurations (about 3.5 hours, review D1)
+  are the next part. Its record rows were written by its first run with
+  `--record`, so that run did not compare them.
+- The router's own check of `shingle8`'s filled layout reports 5 TopMetal1
+  spacing faults between I/O fillers and bond pads or a split pad link in
+  the pad ring, on the cells' abstracts; the kit's deck on the GDS counts
+  none (run 22).
+- `shingle8`'s idle power is 13.3% of full load against `shingle`'s 10.0%,
+  within the 15% limit; the cause was not analysed. Its power bench runs
+  10 shots a pixel, which at eight groups is not a whole number of rounds.
 - Release 1.2's release run used the working build of its design commit,
   whose 1.2 files equal the clean clone's by digest, and the record rows of
   `shingle-eco2` came from runs of the figure checks on that build before
@@ -176,7 +215,10 @@ patched RTL, synthesis and the layout flow through global placement with
 its constraint, macro and supply checks, the equivalence check of the
 placed netlist against the RTL, the early sign-off run on the placed
 layout, the floorplan plan check, the scan chain check and the scan shift
-simulation.
+simulation. Beside them it runs the same function checks on `shingle8`,
+its register file bench, its flow through global placement, the
+equivalence check of its placed netlist, its early sign-off run, its plan
+check on the fixed outline and its netlist benches.
 
 `make signoff` rebuilds everything from committed files: synthesis, the
 layout flow through routing, filler and the ECO stage, the GDS and the
@@ -185,6 +227,10 @@ GDS, views and digests, and the release 1.2 clean-up with its GDS and
 views. It then runs the sign-off command on the three releases, release
 1.2's beside the other two because the kit's extra rules make it the
 longest, and the project's own checks on each (about 2 hours 15 minutes on 15 cores, run 20).
+It also builds `shingle8` to its GDS; `make g8-signoff` builds and signs
+off the derivative alone (`signoff run signoff/shingle8.toml` and
+`make g8-scripts`, about 70 minutes, run 22), and `make g8-signoff-run`
+runs its sign-off on a built layout.
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make eco1` and
 `make eco2` build release 1.1 or 1.2 alone from a built predecessor.
 `make handoff`, `make ir-maps`, `make handoff-readback`, `make pad-drive`
@@ -210,7 +256,8 @@ Tools the project needs on the machine:
 | `tests/` | unit benches, scan and netlist benches, formal mutant proofs |
 | `constraints/` | one SDC per mode: func, shift, capture, bist, and scan_enable for scan_en itself |
 | `flow/` | layout scripts by stage, in OpenROAD's commands, the release 1.1 ECO and 1.2 clean-up stages, and the GDS and own-check make includes |
-| `eco/` | releases 1.1 and 1.2: the RTL, model and bench patches, the design description, make rules and the digests of releases 1.0 and 1.1 |
+| `eco/` | releases 1.1 and 1.2: the RTL, model and bench patches, the design description, make rules and the digests of releases 1.0, 1.1 and 1.2 |
+| `shingle8/` | the derivative: its GROUPS patch, bench and proof patches, design description, layout settings, plan figures and make rules |
 | `scripts/` | own checks, hand-off reports and GDS assembly |
 | `tools/` | everything that names the team tools |
 | `signoff/` | sign-off configuration, locked limits and pending items |
