@@ -181,7 +181,13 @@ Own checks
      - 5%
 
 Idle power is 13.3% of full load against shingle's 10.0%, within the limit.
-Why the share rose was not analysed.
+Full load falls from 24.7 to 21.2 mW, but idle rises from 2.48 to 2.83 mW.
+A power report of the idle activity on both final layouts (typical corner,
+the check's own settings) puts the rise in the clock tree, 2.22 mW against
+1.86 mW, while the registers draw the same 0.61 mW. The derivative's tree
+has fewer cells (1,590 against 1,718) but more of the larger inverters
+(339 of sg13g2_inv_2 against 106). Why the tree builder sized it so was not
+looked into.
 
 Releases 1.0 to 1.2 and CI
 --------------------------

@@ -157,8 +157,10 @@ Open and known:
   the pad ring, on the cells' abstracts; the kit's deck on the GDS counts
   none (run 22).
 - `shingle8`'s idle power is 13.3% of full load against `shingle`'s 10.0%,
-  within the 15% limit; the cause was not analysed. Its power bench runs
-  10 shots a pixel, which at eight groups is not a whole number of rounds.
+  within the 15% limit. The rise is in its clock tree (2.22 against
+  1.86 mW idle), whose sizing was not looked into (run 22). Its power bench
+  runs 10 shots a pixel, which at eight groups is not a whole number of
+  rounds.
 - Release 1.2's release run used the working build of its design commit,
   whose 1.2 files equal the clean clone's by digest, and the record rows of
   `shingle-eco2` came from runs of the figure checks on that build before
