@@ -69,7 +69,9 @@ Sign-off
 233c62d, in all five modes at the three corners with the kit's extra DRC
 rules counted. It ended in SIGNOFF PASS with 29 checks passed in 62 minutes
 (drc was last, at 3,702 s), and wrote the derivative's 17 figures into
-``runs/signoff.csv``. Nothing failed, so signoff/pending stays empty.
+``runs/signoff.csv``. Nothing failed, so signoff/pending stays empty. Every
+check's verdict and the items behind drc, lvs, power, ir and slack stand in
+``runs/signoff/22-shingle8-first-pass.txt``.
 
 ::
 

@@ -48,7 +48,7 @@ its outline is not yet in the locked limits, it has no hand-off views, and
 neither a release run nor the closing `make signoff` of all four
 configurations has been made. Its column below gives the figures of run 22.
 
-| target | limit | release 1.0 | release 1.1 | release 1.2 | shingle8, first pass, not released | run |
+| target | limit | release 1.0 | release 1.1 | release 1.2 | shingle8, first pass, not yet signed off as a release | run |
 |---|---|---|---|---|---|---|
 | event rate over the accumulation window | at least 115 M events/s | 115.002 | 115.002 | 115.002 | 115.002 | bench `+test=workload` |
 | fuse pass | at most 522 cycles | 519 | 519 | 519 | 519 | bench `+test=workload` |
