@@ -204,8 +204,15 @@ release's digests::
     release12-rebuilt PASS: netlist, DEF and GDS content equal release 1.2's
 
 The later commits of this run change only the derivative's files, the own
-checks' make includes and the documents. ``.ci/run`` on a clean clone of
-commit 06c16e5, in an empty environment, passed in 19 minutes 38 seconds:
+checks' make includes and the documents. The whole ``make signoff`` then
+ran on a clean clone of commit 1c70fe1, in an empty environment, in
+108 minutes 40 seconds: the three releases rebuilt equal to their digests
+again, the derivative was built to a GDS with the same content as the
+working build's, and ``shingle`` (30 checks), ``shingle-eco1`` (31) and
+``shingle-eco2`` (31, extra rules counted) gave SIGNOFF PASS with their
+record rows compared, with every own check of the three releases passing. ``.ci/run`` on a clean clone of
+commit 06c16e5, in an empty environment, passed in 19 minutes 38 seconds,
+and on commit 1c70fe1 in 15 minutes 27 seconds:
 shingle's ten checks and, beside them, the derivative's seven (function
 checks 601 s, register file bench, flow through placement, equivalence of
 the placed netlist, early sign-off, plan check, netlist benches).

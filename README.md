@@ -138,7 +138,10 @@ links split and the one-grid fill from the first pass, scan_en timed in its
 own mode by the flow, its first whole sign-off run and own checks (runs 21
 and 22), and its function, flow, equivalence and plan checks in CI. The
 flow serves it through `shingle8/settings.tcl`, and releases 1.0 to 1.2
-rebuilt to their digests after the shared scripts changed (run 22).
+rebuilt to their digests after the shared scripts changed: `make signoff`
+on a clean clone of commit 1c70fe1 gave SIGNOFF PASS for `shingle`,
+`shingle-eco1` and `shingle-eco2` with every own check passing, in
+109 minutes (run 22).
 
 RTL freeze was declared at commit edbdacd and its outline, a core of
 1971.36 x 1954.26 um in a die of 2692 x 2888 um, is fixed in the floorplan
