@@ -149,8 +149,9 @@ min = 115.0
 figure = "bench_max_fuse_cycles"
 max = 522
 
-# no larger than the ten-group chip; the derivative's own outline at 54% core
-# utilization is fixed at its floorplan
+# the derivative's outline, fixed at its first floorplan: die 2592 x 2888 um,
+# its height set by the 28 west pads and its width by a core of 1871.04 x
+# 1701.00 um at 54% utilization
 [[goal]]
 figure = "die_area_um2"
-max = 7774496
+max = 7485696
