@@ -18,6 +18,7 @@ include flow/gds.mk
 include $(sort $(filter-out tools/eq.mk,$(wildcard tools/*.mk))) tools/eq.mk
 include flow/own_checks.mk
 include flow/handoff_checks.mk
+include flow/package.mk
 include eco/eco1.mk
 include eco/eco2.mk
 include shingle8/shingle8.mk
@@ -31,6 +32,7 @@ CI_DIR        := build/ci
 ci: export SYNTH_THREADS = 4
 ci:
 	$(MAKE) --no-print-directory -j 2 ci-releases ci-derivative
+	CHECKS_DIR=build/checks/ci-package scripts/run_checks.sh package-check
 
 ci-releases: export CHECKS_DIR = build/checks/ci
 ci-releases:

@@ -1,0 +1,50 @@
+# One package for shingle and shingle8: the bond pad table of both dies and
+# the check that they share one pad order
+
+PACKAGE_PYTHON ?= python3
+PACKAGE_OUT    ?= build/package
+
+# Table from the routed layouts
+PACKAGE_DEF   ?= build/pnr/final.def
+PACKAGE_DEF8  ?= build/g8/pnr/final.def
+PACKAGE_TABLE ?= doc/pad_table.rst
+
+package-table:
+	@mkdir -p $(PACKAGE_OUT)
+	@$(PACKAGE_PYTHON) scripts/pad_table.py --def shingle=$(PACKAGE_DEF) --def shingle8=$(PACKAGE_DEF8) \
+	  --rst $(PACKAGE_TABLE) --tsv $(PACKAGE_OUT)/pad_table.tsv
+
+# The check runs on the placed layouts, and then on a derivative with two
+# east pads swapped, where it must name exactly those two pads
+PACKAGE_CHECK_DEF  ?= build/pnr/6_global_place.def
+PACKAGE_CHECK_DEF8 ?= build/g8/pnr/6_global_place.def
+PACKAGE_CASE       := tests/cases/swapped_pads.def
+PACKAGE_CASE_PADS  := out_valid out_clk
+
+package-check:
+	@$(PACKAGE_PYTHON) scripts/pad_table.py --check \
+	  --def shingle=$(PACKAGE_CHECK_DEF) --def shingle8=$(PACKAGE_CHECK_DEF8) | sed 's/^/  /'; \
+	status=$${PIPESTATUS[0]}; \
+	[ $$status -eq 0 ] || { echo "package-check FAIL: on $(PACKAGE_CHECK_DEF) and $(PACKAGE_CHECK_DEF8)"; exit 1; }
+	@echo "  swapped case $(PACKAGE_CASE) against $(PACKAGE_CHECK_DEF):"
+	@output=$$($(PACKAGE_PYTHON) scripts/pad_table.py --check \
+	  --def shingle=$(PACKAGE_CHECK_DEF) --def shingle8=$(PACKAGE_CASE)); \
+	status=$$?; \
+	echo "$$output" | sed 's/^/    /'; \
+	[ $$status -ne 0 ] || { echo "package-check FAIL: the swapped case passes"; exit 1; }; \
+	failures=$$(echo "$$output" | grep -c "FAIL"); \
+	for pad in $(PACKAGE_CASE_PADS); do \
+	  echo "$$output" | grep -qF "FAIL: $$pad is east" || { echo "package-check FAIL: the swapped case does not name $$pad"; exit 1; }; \
+	done; \
+	[ $$failures -eq $(words $(PACKAGE_CASE_PADS)) ] || \
+	  { echo "package-check FAIL: the swapped case fails for more than the swap"; exit 1; }
+	@echo "package-check PASS: one pad order on both dies, and the swap of $(firstword $(PACKAGE_CASE_PADS)) and $(lastword $(PACKAGE_CASE_PADS)) is found"
+
+# The swapped case, made again from the derivative's placed layout
+PACKAGE_CASE_SOURCE ?= build/g8/pnr/6_global_place.def
+
+package-case:
+	@test -f "$(PACKAGE_CASE_SOURCE)" || { echo "package-case: no layout $(PACKAGE_CASE_SOURCE)"; exit 1; }
+	$(PACKAGE_PYTHON) tests/cases/swapped_pads.py $(PACKAGE_CASE_SOURCE) $(PACKAGE_CASE_PADS) --output $(PACKAGE_CASE)
+
+.PHONY: package-table package-check package-case
