@@ -7,7 +7,8 @@ g8-function: g8-src
 .PHONY: g8-function
 
 # Netlist benches of the eight-group chip: a patched copy of tests/netlist,
-# where BIST names eight banks and the two fused buffers as macros 8 and 9
+# where BIST names eight banks and the two fused buffers as macros 8 and 9,
+# and the power bench runs whole rounds of eight shots
 G8_NETLIST_TB    := $(G8_DIR)/tests/netlist
 G8_NETLIST_PATCH := shingle8/netlist_benches.patch
 G8_GATE_NETLIST  ?= $(firstword $(wildcard $(G8_DIR)/pnr/final.v $(G8_DIR)/pnr/6_global_place.v) $(G8_SYNTH)/shingle.v)
@@ -16,7 +17,8 @@ g8-netlist-tb:
 	@rm -rf $(G8_NETLIST_TB) && mkdir -p $(G8_NETLIST_TB)
 	@cp tests/netlist/* $(G8_NETLIST_TB)/
 	@patch -s -p3 -d $(G8_NETLIST_TB) < $(G8_NETLIST_PATCH)
-	@grep -q 'localparam int GROUPS = 8;' $(G8_NETLIST_TB)/bist_tb.sv || { echo "g8-netlist-tb: the BIST bench does not set GROUPS = 8"; exit 1; }
+	@for bench in bist_tb power_tb; do grep -q 'localparam int GROUPS = 8;' $(G8_NETLIST_TB)/$$bench.sv || \
+	  { echo "g8-netlist-tb: $$bench does not set GROUPS = 8"; exit 1; }; done
 	@echo "patched netlist benches in $(G8_NETLIST_TB)"
 
 # BIST and the reset check on the latest derivative netlist, which must exist.

@@ -4,7 +4,10 @@
 
 module power_tb;
 
-  localparam int SHOTS = 10;
+  // Whole rounds of shots, one shot per group in each
+  localparam int GROUPS = 10;
+  localparam int ROUNDS = 1;
+  localparam int SHOTS = ROUNDS * GROUPS;
   localparam int SHOT_PERIOD = 104;
   localparam int DRAIN = 96;
   localparam int IDLE_WINDOW_CYCLES = 2048;
