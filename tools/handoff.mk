@@ -19,7 +19,7 @@ HANDOFF_FORWARDED_ENV = $(if $(HANDOFF_FORWARDED_CLOCK), FORWARDED_CLOCK="$(HAND
 # corner. With several corners in one session the fast model takes the slow
 # clock-to-output, so each corner runs alone.
 $(HANDOFF_DIR)/shingle.%.lib $(HANDOFF_DIR)/shingle.%.spef: \
-    $(HANDOFF_DEF) $(basename $(HANDOFF_DEF)).%.spef $(HANDOFF_SDC) flow/handoff_corner.tcl flow/settings.tcl \
+    $(HANDOFF_DEF) $(basename $(HANDOFF_DEF)).%.spef $(HANDOFF_SDC) flow/handoff_corner.tcl flow/settings.tcl $(FLOW_SETTINGS) \
     $(if $(HANDOFF_FORWARDED_CLOCK),flow/handoff_forwarded_clock.tcl scripts/liberty_forwarded_clock.py)
 	@mkdir -p $(HANDOFF_DIR)
 	$(HANDOFF_ENV) CORNER=$* SDC_FILE=$(HANDOFF_SDC) SPEF_BASE=$(basename $(HANDOFF_DEF))$(HANDOFF_FORWARDED_ENV) \
@@ -32,14 +32,14 @@ $(HANDOFF_DIR)/shingle.%.lib $(HANDOFF_DIR)/shingle.%.spef: \
 	@cat $(HANDOFF_DIR)/$*.time
 
 $(HANDOFF_DIR)/shingle.lef $(HANDOFF_DIR)/shingle.v &: \
-    $(HANDOFF_DEF) flow/handoff_views.tcl flow/settings.tcl
+    $(HANDOFF_DEF) flow/handoff_views.tcl flow/settings.tcl $(FLOW_SETTINGS)
 	@mkdir -p $(HANDOFF_DIR)
 	$(HANDOFF_ENV) /usr/bin/time -f "handoff views %e s" -o $(HANDOFF_DIR)/views.time \
 	  $(PNR) -exit flow/handoff_views.tcl > $(HANDOFF_DIR)/views.log 2>&1 || \
 	  { tail -20 $(HANDOFF_DIR)/views.log; exit 1; }
 	@cat $(HANDOFF_DIR)/views.time
 
-$(HANDOFF_DIR)/%.sdc: $(HANDOFF_DEF) constraints/%.sdc flow/handoff_sdc.tcl flow/settings.tcl
+$(HANDOFF_DIR)/%.sdc: $(HANDOFF_DEF) constraints/%.sdc flow/handoff_sdc.tcl flow/settings.tcl $(FLOW_SETTINGS)
 	@mkdir -p $(HANDOFF_DIR)
 	$(HANDOFF_ENV) SDC_FILE=constraints/$*.sdc \
 	  $(PNR) -exit flow/handoff_sdc.tcl > $(HANDOFF_DIR)/$*.sdc.log 2>&1 || \
