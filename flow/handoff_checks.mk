@@ -43,6 +43,11 @@ READBACK_FORWARDED_CLOCK     ?= $(HANDOFF_FORWARDED_CLOCK)
 READBACK_FORWARDED_TOLERANCE ?= 0.020
 READBACK_FORWARDED_ENV = $(if $(READBACK_FORWARDED_CLOCK),FORWARDED_CLOCK="$(READBACK_FORWARDED_CLOCK)")
 
+# With the layout flow's last log named, the flat read's worst slack in each
+# flat mode and corner is held to the flow's, on the same parasitics
+READBACK_FLOW_LOG       ?=
+READBACK_FLAT_TOLERANCE ?= 0.020
+
 # The SRAM's fast view exists only at -55 C
 READBACK_LIBS_slow := $(KIT_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(KIT_LIB_DIR)/sg13g2_io_slow_1p08V_3p0V_125C.lib \
@@ -88,7 +93,24 @@ handoff-readback:
 	@READBACK_STEP=table VIEWS_DIR=$(READBACK_VIEWS) RESULT_DIR=$(READBACK_DIR) \
 	  CORNERS="$(READBACK_CORNERS)" MODES="$(READBACK_MODES)" FLAT_MODES="$(READBACK_FLAT_MODES)" \
 	  $(READBACK_FORWARDED_ENV) FORWARDED_TOLERANCE=$(READBACK_FORWARDED_TOLERANCE) \
+	  FLOW_TIMING_LOG=$(READBACK_FLOW_LOG) FLAT_TOLERANCE=$(READBACK_FLAT_TOLERANCE) \
 	  REPORT_FILE=$(READBACK_DIR)/report.txt tclsh scripts/handoff_readback.tcl
+
+# The hand-off LEF against the GDS: outline and pin labels. A copy of the
+# LEF with one pin moved off its label and the outline 1 um wider must fail.
+LEF_GDS_VIEWS := $(READBACK_VIEWS)
+LEF_GDS_CASE  := $(HANDOFF_CHECKS_DIR)/lef_gds_case.lef
+
+lef-gds:
+	@mkdir -p $(HANDOFF_CHECKS_DIR)
+	@$(HANDOFF_PYTHON) scripts/lef_gds_check.py --lef $(LEF_GDS_VIEWS)/shingle.lef --gds $(LEF_GDS_VIEWS)/shingle.gds
+	@$(HANDOFF_PYTHON) scripts/lef_case.py --lef $(LEF_GDS_VIEWS)/shingle.lef --out $(LEF_GDS_CASE) --pin out_clk --widen 1
+	@if $(HANDOFF_PYTHON) scripts/lef_gds_check.py --lef $(LEF_GDS_CASE) --gds $(LEF_GDS_VIEWS)/shingle.gds \
+	    > $(LEF_GDS_CASE).log 2>&1; then \
+	  echo "lef-gds FAIL: the changed LEF passes"; exit 1; fi
+	@grep -q "FAIL: pin out_clk" $(LEF_GDS_CASE).log && grep -q "FAIL: GDS outline" $(LEF_GDS_CASE).log || \
+	  { cat $(LEF_GDS_CASE).log; echo "lef-gds FAIL: the changed LEF fails for another reason"; exit 1; }
+	@sed 's/^/  changed LEF: /' $(LEF_GDS_CASE).log
 
 # Output pads at the board load, in the three corners of the design
 PAD_LOAD_PF ?= 10
@@ -104,7 +126,7 @@ pad-drive:
 	  --load-pf $(PAD_LOAD_PF) --input-slew-ns $(PAD_SLEW_NS) --rst > $(HANDOFF_CHECKS_DIR)/pad_drive.rst
 	@cat $(HANDOFF_CHECKS_DIR)/pad_drive.rst
 
-.PHONY: ir-maps handoff-readback pad-drive
+.PHONY: ir-maps handoff-readback lef-gds pad-drive
 
 # Excerpts of a sign-off run for its run record. EXCERPT_LABEL names the
 # run and its commit, and EXCERPT_FILE is the file under runs/signoff/.

@@ -404,6 +404,14 @@ if {$step eq "flat"} {
 
   row clocks [join [lsort [lmap clock [all_clocks] {get_property $clock name}]] " "]
 
+  # Worst slack over every path of the mode
+  foreach {direction key} {-max worst_setup -min worst_hold} {
+    if {[catch {worst_slack $direction} slack]} {
+      give_up "no worst slack ($direction): $slack"
+    }
+    row $key [number $slack]
+  }
+
   # The scan enable mode times scan_en alone
   if {$mode eq "scan_enable"} {
     set report_ports {scan_en}
@@ -546,6 +554,50 @@ if {$step eq "table"} {
       puts $out [format "  %-8s %-6s %-12s %-12s %s" $corner $status [value $figures path/$port/setup_slack] \
         [value $figures path/$port/hold_slack] \
         "[value $figures path/$port/setup_endpoint], [value $figures path/$port/hold_endpoint]"]
+    }
+    puts $out ""
+  }
+
+  # Worst slack of the flat read against the layout flow's own last report,
+  # which timed the same parasitics. The two timers differ by a few ps.
+  if {[info exists ::env(FLOW_TIMING_LOG)] && $::env(FLOW_TIMING_LOG) ne ""} {
+    set log $::env(FLOW_TIMING_LOG)
+    set tolerance $::env(FLAT_TOLERANCE)
+    set flow {}
+    if {[file isfile $log]} {
+      set in [open $log]
+      foreach line [split [read $in] \n] {
+        if {[regexp {^\s+(\S+)\s+(setup|hold)\s+worst\s+(-?[0-9.]+) ns} $line -> scene kind slack]} {
+          dict set flow $scene $kind $slack
+        }
+      }
+      close $in
+    } else {
+      lappend failures "no flow timing log $log"
+    }
+    puts $out "Worst slack of the flat read against the layout flow's last report, $log (ns)"
+    puts $out [format "  %-12s %-8s %-6s %-9s %-9s %-10s %-9s %s" mode corner kind flat flow difference tolerance verdict]
+    foreach mode $::env(FLAT_MODES) {
+      foreach corner $::env(CORNERS) {
+        set figures [read_result $results/flat.$corner[expr {$mode eq "func" ? "" : ".$mode"}].tsv]
+        set scene [expr {$mode eq "func" ? $corner : "[string map {scan_enable enable} $mode]_$corner"}]
+        foreach {kind key} {setup worst_setup hold worst_hold} {
+          set flat [value $figures $key]
+          set reference [expr {[dict exists $flow $scene $kind] ? [dict get $flow $scene $kind] : "-"}]
+          if {![string is double -strict $flat] || ![string is double -strict $reference]} {
+            set difference -
+            set verdict FAIL
+          } else {
+            set difference [format %+.4f [expr {$flat - $reference}]]
+            set verdict [expr {abs($flat - $reference) <= $tolerance ? "ok" : "FAIL"}]
+          }
+          if {$verdict ne "ok"} {
+            lappend failures "flat worst $kind $mode $corner: $flat, flow $reference"
+          }
+          puts $out [format "  %-12s %-8s %-6s %-9s %-9s %-10s %-9s %s" $mode $corner $kind $flat $reference \
+            $difference $tolerance $verdict]
+        }
+      }
     }
     puts $out ""
   }

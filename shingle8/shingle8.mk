@@ -66,6 +66,28 @@ g8-gds: g8-route
 
 .PHONY: g8-gds
 
+# Hand-off views by release 1.2's rules: every mode's SDC, and out_clk in the
+# Liberty views
+G8_HANDOFF := HANDOFF_DIR=$(G8_DIR)/handoff HANDOFF_DEF=$(G8_PNR)/final.def HANDOFF_GDS=$(G8_PNR)/shingle.gds \
+  HANDOFF_MODES="func shift capture bist scan_enable" HANDOFF_FORWARDED_CLOCK="out_clk clk 2" \
+  FLOW_SETTINGS=shingle8/settings.tcl
+
+g8-handoff: g8-gds
+	$(MAKE) --no-print-directory handoff $(G8_HANDOFF)
+
+# Read-back of the views, the flat worst slack held to the flow's last
+# report, and the LEF against the GDS
+g8-readback:
+	@$(MAKE) --no-print-directory handoff-readback $(G8_HANDOFF) HANDOFF_CHECKS_DIR=$(G8_DIR)/handoff_checks \
+	  READBACK_FLOW_LOG=$(G8_PNR)/13_eco.log; \
+	status=$$?; \
+	sed -n '/^Worst slack of the flat read/,/^$$/p' $(G8_DIR)/handoff_checks/readback/report.txt; \
+	tail -n 1 $(G8_DIR)/handoff_checks/readback/report.txt; \
+	$(MAKE) --no-print-directory lef-gds $(G8_HANDOFF) HANDOFF_CHECKS_DIR=$(G8_DIR)/handoff_checks || status=1; \
+	exit $$status
+
+.PHONY: g8-handoff g8-readback
+
 # Checks of every landing: synthesis through global placement, whose stages
 # stop at an untimed port or endpoint, a constraint that matches nothing, an
 # illegal macro or an unconnected supply; the placed netlist against the RTL;
