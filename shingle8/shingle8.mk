@@ -88,6 +88,14 @@ g8-readback:
 
 .PHONY: g8-handoff g8-readback
 
+# Release 2.0 as rebuilt here against its digests
+RELEASE20_DIGESTS := eco/release-2.0.sha256
+
+release20-rebuilt:
+	$(call release_rebuilt,$(RELEASE20_DIGESTS),2.0)
+
+.PHONY: release20-rebuilt
+
 # Checks of every landing: synthesis through global placement, whose stages
 # stop at an untimed port or endpoint, a constraint that matches nothing, an
 # illegal macro or an unconnected supply; the placed netlist against the RTL;
@@ -120,7 +128,7 @@ g8-signoff-run:
 # with its own settings, its own chain report and the sign-off run's
 # parasitics. The clock gates are read in the scan enable mode too.
 G8_OWN     := $(G8_DIR)/own
-G8_SCRIPTS := bist-netlist reset-x power-idle gate-share spare-distance fill-coverage clock-gates \
+G8_SCRIPTS := bist-netlist reset-x power-idle clock-tree-power gate-share spare-distance fill-coverage clock-gates \
   check_scan scan-shift g8-mutant-proofs g8-scan-enable-tree
 
 g8-scripts: export CHECKS_DIR = $(G8_DIR)/checks
