@@ -42,6 +42,18 @@ power-idle:
 	  { grep -q "^power-idle FAIL" $(OWN_CHECKS_DIR)/power/report.log || \
 	    { tail -n 20 $(OWN_CHECKS_DIR)/power/report.log; echo "power-idle FAIL: the power analysis did not finish"; }; exit 1; }
 
+# Idle power of the clock network by part, from power-idle's idle activity
+clock-tree-power:
+	@test -f $(OWN_CHECKS_DIR)/power/idle.vcd || { echo "clock-tree-power FAIL: no idle activity, power-idle makes it"; exit 1; }
+	@DEF_FILE=$(POWER_DEF) SPEF_FILE=$(POWER_SPEF) SDC_FILE=$(POWER_SDC) VCD_SCOPE=power_tb/dut \
+	  IDLE_VCD=$(OWN_CHECKS_DIR)/power/idle.vcd $(OPENROAD) -no_splash -exit scripts/clock_tree_power.tcl \
+	  > $(OWN_CHECKS_DIR)/power/clock_tree.log 2>&1; \
+	status=$$?; \
+	grep -q "^idle standard-cell power" $(OWN_CHECKS_DIR)/power/clock_tree.log && [ $$status -eq 0 ] || \
+	  { tail -n 20 $(OWN_CHECKS_DIR)/power/clock_tree.log; echo "clock-tree-power FAIL: the report did not finish"; exit 1; }
+	@sed -n '/^idle standard-cell power/,$$p' $(OWN_CHECKS_DIR)/power/clock_tree.log
+	@echo "clock-tree-power REPORT: figures above"
+
 # Flops behind clock gates in the latest netlist
 gate-share:
 	@test -f "$(GATE_NETLIST)" || { echo "gate-share FAIL: no netlist $(GATE_NETLIST)"; exit 1; }
@@ -102,4 +114,4 @@ mutant-proofs:
 	@bash tests/formal/prove.sh $(OWN_CHECKS_DIR)/formal && echo "mutant-proofs PASS" || \
 	  { echo "mutant-proofs FAIL"; exit 1; }
 
-.PHONY: signoff-scripts power-idle gate-share spare-distance fill-coverage clock-gates mutant-proofs
+.PHONY: signoff-scripts power-idle clock-tree-power gate-share spare-distance fill-coverage clock-gates mutant-proofs
