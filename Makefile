@@ -69,18 +69,20 @@ early: $(PNR_DIR)/7_detail_place.def
 	signoff run signoff/shingle.toml -j $(SIGNOFF_CORES) --early $<
 
 # Sign-off: every result rebuilt to GDS, then the sign-off command and the
-# project's own checks on the final layouts. Release 1.0 is rebuilt and held
-# to its digests, the release 1.1 ECO is made on its layout and held to its
-# own, and release 1.2 is cleaned up from 1.1 and held to its digests. The
-# derivative shingle8 is built to its GDS; its sign-off runs alone, by make
-# g8-signoff. Release 1.2's run, which counts the kit's extra rules, is the
-# longest and goes beside the rest.
+# project's own checks on the final layouts of all four configurations.
+# Release 1.0 is rebuilt and held to its digests, the release 1.1 ECO is made
+# on its layout and held to its own, release 1.2 is cleaned up from 1.1 and
+# held to its digests, and release 2.0, the derivative shingle8, is built to
+# its hand-off views and held to its digests. Release 1.2's run and 2.0's,
+# which count the kit's extra rules on one thread for most of their time, go
+# beside the other releases' runs.
 SIGNOFF_OUT ?= build/signoff/shingle
 
 signoff: export SYNTH_THREADS = 8
 signoff:
-	scripts/run_checks.sh route gds handoff release1-rebuilt eco1 release11-rebuilt eco2 release12-rebuilt g8-gds
-	$(MAKE) --no-print-directory -j 2 signoff-release12 signoff-releases
+	scripts/run_checks.sh route gds handoff release1-rebuilt eco1 release11-rebuilt eco2 release12-rebuilt \
+	  g8-handoff release20-rebuilt
+	$(MAKE) --no-print-directory -j 3 signoff-release12 signoff-releases signoff-release20
 
 signoff-release12: export CHECKS_DIR = build/checks/release12
 signoff-release12:
@@ -89,6 +91,11 @@ signoff-release12:
 signoff-releases:
 	scripts/run_checks.sh signoff-run eco1-signoff-run signoff-scripts check-scan-final scan-shift-final \
 	  eco1-scripts scan-enable-tree eco2-scripts
+
+signoff-release20: export CHECKS_DIR = build/checks/release20
+signoff-release20: export G8_SIGNOFF_CORES = 4
+signoff-release20:
+	scripts/run_checks.sh g8-signoff-run g8-scripts g8-readback package-check-final
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
 SIGNOFF_FLAGS ?=
@@ -102,4 +109,4 @@ check-scan-final: $(PNR_DIR)/final.def
 scan-shift-final: $(PNR_DIR)/final.v
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$<
 
-.PHONY: all ci ci-releases ci-derivative eco1-function signoff signoff-release12 signoff-releases signoff-run check-scan-final scan-shift-final signoff-function flow-ci early-placed early check-scan-placed
+.PHONY: all ci ci-releases ci-derivative eco1-function signoff signoff-release12 signoff-releases signoff-release20 signoff-run check-scan-final scan-shift-final signoff-function flow-ci early-placed early check-scan-placed

@@ -40,6 +40,10 @@ package-check:
 	  { echo "package-check FAIL: the swapped case fails for more than the swap"; exit 1; }
 	@echo "package-check PASS: one pad order on both dies, and the swap of $(firstword $(PACKAGE_CASE_PADS)) and $(lastword $(PACKAGE_CASE_PADS)) is found"
 
+# The same check on the routed layouts
+package-check-final:
+	@$(MAKE) --no-print-directory package-check PACKAGE_CHECK_DEF=build/pnr/final.def PACKAGE_CHECK_DEF8=build/g8/pnr/final.def
+
 # The swapped case, made again from the derivative's placed layout
 PACKAGE_CASE_SOURCE ?= build/g8/pnr/6_global_place.def
 
@@ -47,4 +51,4 @@ package-case:
 	@test -f "$(PACKAGE_CASE_SOURCE)" || { echo "package-case: no layout $(PACKAGE_CASE_SOURCE)"; exit 1; }
 	$(PACKAGE_PYTHON) tests/cases/swapped_pads.py $(PACKAGE_CASE_SOURCE) $(PACKAGE_CASE_PADS) --output $(PACKAGE_CASE)
 
-.PHONY: package-table package-check package-case
+.PHONY: package-table package-check package-check-final package-case
