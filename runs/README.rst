@@ -221,3 +221,12 @@ mode unless the record says otherwise.
      - 0 edges
      - 0 counted, extra rules too
      - 57% of its core
+   * - 23 shingle8 idle power
+     - 2c78dcf
+     - the derivative's idle power by part of the clock network beside ten groups, the power bench in whole rounds, two tree and placement settings tried
+     - +1.022 (flow)
+     - 0
+     - +0.075 (flow)
+     - 0 edges
+     - n/a
+     - 57% of its core
