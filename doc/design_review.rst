@@ -287,3 +287,44 @@ derivative's first full pass.
      - No change. As for ``shingle`` (R14), the setting is a ceiling at twice the planned size against a runaway netlist, because synthesis options by themselves can shift the count by half. The size follows from GROUPS and is judged from the counts by unit. The limits' comment says what the setting is.
      - first synthesis of the derivative, cells by unit in a run record
      - no change; run 21, 15,868 cells at GROUPS = 8, by unit beside GROUPS = 10
+
+First pass review of the derivative
+===================================
+
+Reading the derivative's first full pass (runs 21 and 22) raised four more
+cases. The status is that of release 2.0's closing pass (run 24).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 26 21 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - F1
+     - Idle standard-cell power rose from 10.0% of full load at ten groups to 13.3% at eight, with 2.22 against 1.86 mW in the clock tree and 339 sg13g2_inv_2 in the tree against 106.
+     - minor
+     - No change. The inverters stand behind the clock gates and draw nothing in idle. The whole rise is in the trunk ahead of the gates (0.834 against 0.497 mW), which drives about the same wire with twice as many sg13g2_buf_16, and in a full load that loses two banks. A looser skew limit and a higher placement density moved the share by 0.1 and 0.3 point and cost slack, and no setting carried over from the ten-group floorplan was found to cause it.
+     - ``make clock-tree-power`` on both final layouts, ``make power-idle``; run 23
+     - left as it is: 13.4% against the limit of 15%, setup, hold and skew as released (run 24)
+   * - F2
+     - The power bench ran 10 shots a pixel, which at eight groups gives groups 0 and 1 two shots and the others one, so the full load was not the eight-group part's.
+     - minor
+     - The bench sets its shot count as rounds times groups, one round of one shot a group. The derivative's copy sets 8 groups and ``make g8-netlist-tb`` checks it. The ten-group bench still runs 10 shots.
+     - ``make power-idle`` within ``make g8-scripts``; run 23
+     - 13.4% (2.830 of 21.168 mW) in whole rounds; releases 1.0 to 1.2 keep 10.0%
+   * - F3
+     - The die is 100 um narrower, so the bond pads of the north, south and east sides stand elsewhere than on ``shingle``, and nothing held the two dies to one pad order.
+     - serious
+     - ``scripts/pad_table.py`` reads both layouts and writes the generated table Bond pads of shingle and shingle8, and with ``--check`` compares the pads' names, sides and order. The integration notes give the cavity and the wire changes by side from the table.
+     - ``make package-check`` in CI on both placed layouts and in ``make signoff`` on both routed ones, with a case of two swapped east pads that must fail
+     - passes: 75 pads on the same sides in the same order; the swap of out_valid and out_clk is named
+   * - F4
+     - Run 22 wrote the derivative's record rows with ``--record``, so no run had compared them.
+     - minor
+     - Run 23 moved no sign-off figure and the layout did not change. The release run and the closing ``make signoff`` compare the rows as they are.
+     - the record check of ``signoff run signoff/shingle8.toml`` in the release run and in ``make signoff``
+     - see run 24

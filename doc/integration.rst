@@ -636,6 +636,228 @@ back within 23 ps of sign-off. The three SPEF files hold the same extraction and
 only in their capacitance unit, which scales every capacitance by 1.12 at
 the slow corner and by 0.88 at the fast one, as sign-off scales its own.
 
+The eight-group part, shingle8
+==============================
+
+``shingle8`` is the same chip at GROUPS = 8, released as 2.0. It has eight
+banks and the two fused buffers, release 1.1's function, and the same 75
+pads, ports, clocks, modes, interface budgets and register map as
+``shingle``. Take ``shingle8`` for a module whose shots are spread over eight
+groups, and release 1.2 of ``shingle`` for ten. The sections above hold for
+both parts, and this one gives what differs. Its figures come from the
+release run of 2.0 (run 24).
+
+Telling the parts apart
+-----------------------
+
+ID reads 0x5348 on both. Software reads INFO, whose bits 3 to 0 give GROUPS
+and bits 15 to 8 the revision, or writes RANK with 15 and reads it back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - INFO
+     - RANK after a write of 15
+     - BIST_FAIL_MAP
+   * - ``shingle`` release 1.0
+     - 0x010A
+     - 9
+     - 12 bits, banks 0 to 9 and the fused buffers in bits 10 and 11
+   * - ``shingle`` releases 1.1 and 1.2
+     - 0x020A
+     - 4
+     - 12 bits, as on 1.0
+   * - ``shingle8`` release 2.0
+     - 0x0208
+     - 3
+     - 10 bits, banks 0 to 7 and the fused buffers in bits 8 and 9
+
+Software that assumes ten groups would read a failing fused buffer of
+``shingle8`` as a failing bank 8 or 9, so it must place the buffers' bits
+by GROUPS.
+
+Function at eight groups
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``shingle8``
+     - ``shingle``
+   * - DITHER_MAX, reset value and range stored
+     - 7, 7 to 15 (a write below 7 stores 7)
+     - 9, 9 to 15
+   * - RANK, reset value and range stored
+     - 3, 0 to 3
+     - 4, 0 to 4 (1.1 and 1.2)
+   * - groups that a return must reach at the default rank
+     - 5 of 8
+     - 6 of 10
+   * - usable bins at the default DITHER_MAX and BINS_PER_TICK
+     - 925 (bins 0 to 924)
+     - 897
+   * - fuse pass
+     - 519 cycles, 3 inside the bound of 522
+     - 519 cycles
+   * - BIST run
+     - 10,255 cycles, ten macros
+     - 10,255 cycles, twelve macros
+
+The shots of a pixel are dealt to the groups in turn, so a pixel whose shot
+count is a whole multiple of eight gives every group the same number of
+shots. At the default of 64 shots each group takes 8.
+
+Power and IR drop
+-----------------
+
+The workload power is taken as for ``shingle``, over a fuse pass while a
+frame streams out, at the typical corner. The macro power comes from their
+Liberty model, so both totals are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``shingle8`` (run 24)
+     - ``shingle`` (run 12)
+   * - workload power
+     - 101.7 mW
+     - 122.5 mW
+   * - SRAM macros
+     - 75.4 mW
+     - 93.0 mW
+   * - pads
+     - 7.3 mW
+     - 7.2 mW
+   * - static IR drop on VDD at the workload power, limit 1.6%
+     - 12.4 mV (1.03%)
+     - 12.5 mV (1.04%)
+   * - static IR rise on VSS at the workload power, limit 1.6%
+     - 10.5 mV (0.88%)
+     - 11.5 mV (0.96%)
+   * - idle standard-cell power against full load, limit 15%
+     - 13.4% (2.83 of 21.17 mW)
+     - 10.0% (2.48 of 24.70 mW)
+
+The idle share is higher on ``shingle8`` because its full load loses two
+banks while its clock trunk still has to reach the corners of a core of
+nearly the same size (run record Derivative shingle8, idle power and its
+workload). The worst points of both rails lie along the spine between the
+bank columns, as the maps show.
+
+.. image:: shingle8_ir_vdd.png
+   :width: 600
+   :alt: static drop on VDD of shingle8, run 24
+
+.. image:: shingle8_ir_vss.png
+   :width: 600
+   :alt: static rise on VSS of shingle8, run 24
+
+One package for both parts
+--------------------------
+
+The derivative shingle8 carries the same 75 pads as shingle, with the same
+cells on the same sides and in the same order, so one package and one bond
+diagram can take either die. Its die is 100 um narrower (2592 x 2888 um
+against 2692 x 2888 um) and the pad ring follows the die edge, so on
+shingle8 every bond pad but one stands elsewhere relative to the cavity. The table
+Bond pads of shingle and shingle8 gives the centre of every bond pad on both
+dies and how far it moves. It is written from the two routed layouts by
+``make package-table``, and ``make package-check`` holds the two placed
+layouts to one pad order in CI.
+
+The cavity must take the larger die, 2692 x 2888 um, with the package's own
+die-attach clearance on every side. Both dies should be centred in the
+cavity, so that ``shingle8`` has 50 um more clearance than ``shingle`` on its
+west and east sides. A die pushed against one side instead
+would keep that side's wires and move the other side's bond pads by 100 um.
+
+With both dies centred, the bond pads of shingle8 move as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - pads
+     - bond pad pitch, shingle (um)
+     - bond pad pitch, shingle8 (um)
+     - move on shingle8
+     - largest change of wire length
+   * - west
+     - 28
+     - 80 to 82
+     - 80 to 82
+     - 50 um toward the die centre, every pad
+     - 50 um longer
+   * - east
+     - 27
+     - 82 to 84
+     - 82 to 84
+     - 50 um toward the die centre, every pad
+     - 50 um longer
+   * - north
+     - 12
+     - 162 to 164
+     - 154 to 156
+     - 2 to 46 um along the side, toward its middle
+     - at most 46 um (IOVSS at position 12)
+   * - south
+     - 8
+     - 236
+     - 226
+     - 0 to 40 um along the side, toward position 5 (VSS), which stays
+     - at most 40 um (VDD at position 1)
+
+On the west and east sides a bond pad moves straight away from its bond
+finger, so a wire that leaves the die at right angles is exactly 50 um
+longer on shingle8. The bond diagram should therefore be drawn for these
+longer wires, and the package's limit on wire length checked with them.
+
+On the north and south sides the bond pads slide along the edge, which turns
+a wire more than it lengthens it. A 1 mm wire that leaves shingle at right
+angles from the north IOVSS pad is only 1.1 um longer on shingle8 and turns by
+2.6 degrees. The change of length reaches the full move (46 um on the north
+side and 40 um on the south side) only for a wire that runs along the edge.
+The bond pad pitch on these sides drops by 8 um on the north and 10 um on the
+south, and stays well above the 80 um of the west side.
+
+Hand-off views
+--------------
+
+``make g8-handoff`` builds the views of 2.0 into ``build/g8/handoff`` by the
+rules of release 1.2's: the GDS with pads, seal ring and fill, the LEF
+abstract of 2592 x 2888 um, Liberty at the slow, typical and fast corners
+with out_clk and the east outputs' arcs from it, the final netlist, SPEF for
+each corner and the SDC of each of the five modes. ``make g8-readback``
+reads them back as for release 1.2. It also holds the flat netlist's worst
+slack in func and scan_enable mode to the layout flow's last report within
+20 ps at every corner, and checks that the LEF's outline and pins agree with
+the GDS's outline and pin labels. The forwarded clock figures of
+``shingle8`` are below. The read-back found all 126 within 12 ps of the
+flat run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - out_clk from clk, early and late
+     - east outputs from out_clk, least
+     - east outputs from out_clk, most
+   * - slow
+     - 7.303 to 8.136 ns
+     - 1.670 ns
+     - 3.828 ns
+   * - typical
+     - 4.529 to 5.045 ns
+     - 0.842 ns
+     - 2.361 ns
+   * - fast
+     - 3.125 to 3.480 ns
+     - 0.433 ns
+     - 1.556 ns
+
 Estimates
 =========
 

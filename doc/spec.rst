@@ -1095,7 +1095,9 @@ the derivative goes to ``build/g8``.
    * - ``shingle8/plan.tcl``
      - the die and core that the plan check holds the layout to
    * - ``shingle8/shingle8.mk``
-     - the make targets ``g8-synth``, ``g8-place``, ``g8-route``, ``g8-gds``, ``g8-signoff-run`` and ``g8-scripts``, and the CI targets ``g8-function``, ``g8-flow-ci``, ``g8-equiv-placed``, ``g8-early-placed`` and ``g8-check-plan-placed``
+     - the make targets ``g8-synth``, ``g8-place``, ``g8-route``, ``g8-gds``, ``g8-handoff``, ``g8-signoff-run``, ``g8-scripts``, ``g8-readback``, ``g8-ir-maps`` and ``release20-rebuilt``, and the CI targets ``g8-function``, ``g8-flow-ci``, ``g8-equiv-placed``, ``g8-early-placed`` and ``g8-check-plan-placed``
+   * - ``eco/release-2.0.sha256``
+     - the netlist, DEF and GDS content of release 2.0, which ``make release20-rebuilt`` holds a rebuild to
 
 The layout targets run ``shingle``'s stages with the derivative's settings, and
 CI runs its targets beside those of ``shingle``.

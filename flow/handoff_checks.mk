@@ -16,13 +16,14 @@ KIT_IO_LIB      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
 IR_DIR ?= $(SIGNOFF_OUT)/ir
 IR_DEF ?= build/pnr/final.def
 IR_RUN ?=
+IR_PNG ?= doc/ir
 
 ir-maps:
 	@test -n "$(IR_RUN)" || { echo "ir-maps FAIL: name the run, for example IR_RUN='run 05'"; exit 1; }
 	$(HANDOFF_PYTHON) scripts/ir_map.py $(IR_DIR)/VDD.voltage.csv --def $(IR_DEF) --supply 1.2 \
-	  --label "$(IR_RUN)" --png doc/ir_vdd.png
+	  --label "$(IR_RUN)" --png $(IR_PNG)_vdd.png
 	$(HANDOFF_PYTHON) scripts/ir_map.py $(IR_DIR)/VSS.voltage.csv --def $(IR_DEF) --supply 1.2 --ground \
-	  --label "$(IR_RUN)" --png doc/ir_vss.png
+	  --label "$(IR_RUN)" --png $(IR_PNG)_vss.png
 
 # Read-back of the hand-off views: the abstract in every mode and corner,
 # and the flat netlist in func mode, and in scan_enable mode where the views

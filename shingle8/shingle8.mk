@@ -124,6 +124,15 @@ g8-signoff-run:
 
 .PHONY: g8-signoff-run
 
+# IR maps of both rails from the sign-off run, for example G8_IR_RUN='run 24'
+G8_IR_RUN ?=
+
+g8-ir-maps:
+	$(MAKE) --no-print-directory ir-maps IR_DIR=$(G8_SIGNOFF)/ir IR_DEF=$(G8_PNR)/final.def \
+	  IR_RUN="$(G8_IR_RUN)" IR_PNG=doc/shingle8_ir
+
+.PHONY: g8-ir-maps
+
 # The project's own checks on the derivative's final netlist and layout,
 # with its own settings, its own chain report and the sign-off run's
 # parasitics. The clock gates are read in the scan enable mode too.
