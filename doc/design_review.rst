@@ -250,8 +250,8 @@ Derivative plan review
 ======================
 
 The review of the derivative's plan and its locked limits raised four cases
-(Shingle-LHF specification, Derivative shingle8). The status is that of the
-derivative's first full pass.
+(Shingle-LHF specification, Derivative shingle8). The status is that of
+release 2.0's closing pass (run 24).
 
 .. list-table::
    :header-rows: 1
@@ -268,25 +268,25 @@ derivative's first full pass.
      - serious
      - The derivative is built and judged with its own configuration alone, ``make g8-signoff-run`` (sign-off of ``shingle8`` only, with its own output directory). The closing ``make signoff`` of all four configurations comes with the derivative's closure, started ahead of any other work, and its time is recorded. The release follows in a second part of the work, after the outline is locked.
      - ``make g8-signoff-run``; the time of the closing ``make signoff`` in its run record
-     - ``shingle8`` signed off alone in 62 min, extra rules counted, SIGNOFF PASS (run 22); the closing ``make signoff`` of four configurations is pending
+     - closed: ``make signoff`` of all four configurations on a clean clone of 821088a, started early in a session, took 147 min with a release run of the working build beside it for 80 min, and gave SIGNOFF PASS for each with its record compared (run 24)
    * - D2
      - The repository held digests of releases 1.0 and 1.1 only. The derivative needs the one-grid fill on every layer and pad links split as the grid is built, and a change made for it to a shared fill or clean-up script would change release 1.2's GDS with no check noticing.
      - serious
      - ``eco/release-1.2.sha256`` holds release 1.2's DEF (479c6a9aa19de0b4), GDS content (252680ebb744cf51) and netlist (a44cbed92135cecb, equal to 1.1's), committed before any shared script changed. ``make release12-rebuilt`` holds the rebuild to it, and ``make signoff`` runs it beside ``release1-rebuilt`` and ``release11-rebuilt``. The derivative's fill and pad links are settings of its own, and 1.2's behaviour stays the default of every shared script.
      - ``make release12-rebuilt`` within ``make signoff``: releases 1.0, 1.1 and 1.2 rebuilt from a clean clone and compared with their digests
-     - passes: the build steps of ``make signoff`` on a clean clone of 4b992e3, after the shared scripts changed, rebuilt 1.0, 1.1 and 1.2 equal to their digests (run 22); seen to fail on a changed digest
+     - passes: ``make signoff`` on a clean clone of 821088a rebuilt 1.0, 1.1 and 1.2 equal to their digests, and 2.0 to ``eco/release-2.0.sha256`` (run 24); seen to fail on a changed digest
    * - D3
      - The locked limits hold the die area at ``shingle``'s 7,774,496 um2. With a 300 um spine the derivative's die is 2,592 x 2,888 um (7,485,696 um2), so a return to a 400 um spine would widen the outline by 3.9% and the lock would still pass.
      - serious
      - The outline is fixed at the first floorplan (Shingle-LHF specification, Derivative shingle8, Outline). The configuration ``shingle8`` carries a goal of at most 7,485,696 um2 on the die area, the plan check holds die and core to the fixed figures, and the figure goes into the locked limits before closure starts.
      - sign-off goals of ``shingle8``; ``make g8-check-plan-placed`` in CI
-     - goal and CI check in place, the check seen to fail on release 1.0's placed layout (die and core); lock pending, the locked limits still allow 7,774,496 um2
+     - closed: the locked limits hold 7,485,696 um2 and the goal passes in run 24; the plan check in CI was seen to fail on release 1.0's placed layout (die and core)
    * - D4
      - The size check allows 1.5 times the locked ``cells``, so a ceiling of 34,000 fails only above 51,000 cells, three times the planned size of about 17,000.
      - minor
      - No change. As for ``shingle`` (R14), the setting is a ceiling at twice the planned size against a runaway netlist, because synthesis options by themselves can shift the count by half. The size follows from GROUPS and is judged from the counts by unit. The limits' comment says what the setting is.
      - first synthesis of the derivative, cells by unit in a run record
-     - no change; run 21, 15,868 cells at GROUPS = 8, by unit beside GROUPS = 10
+     - no change; run 21, 15,868 cells at GROUPS = 8, by unit beside GROUPS = 10; the sign-off size check counts 14,842 (run 24)
 
 First pass review of the derivative
 ===================================
@@ -327,4 +327,4 @@ cases. The status is that of release 2.0's closing pass (run 24).
      - minor
      - Run 23 moved no sign-off figure and the layout did not change. The release run and the closing ``make signoff`` compare the rows as they are.
      - the record check of ``signoff run signoff/shingle8.toml`` in the release run and in ``make signoff``
-     - see run 24
+     - closed: record 19 of 19 in both (run 24)

@@ -885,9 +885,15 @@ release bars. The figures of this document come from the closure pass
 pass. Release 1.2 (run 20, commit 86b956c) was signed off the same way, with
 the kit's extra DRC rules counted, and has release 1.1's timing and
 function. The forwarded clock figures under Hand-off views come from its
-read-back.
+read-back. Release 2.0, ``shingle8``, was signed off by ``make signoff`` of
+all four configurations on a clean checkout of commit 821088a and by its
+release run (run 24), whose figures the section The eight-group part gives.
 
 These items are known and stay open:
+
+* ``shingle8``'s idle standard-cell power is 13.4% of full load against
+  10.0% for ``shingle``, within the 15% limit (run record Derivative
+  shingle8, idle power and its workload).
 
 * The east outputs' arcs from out_clk in release 1.2's Liberty view are
   single values at the 10 pF board load and hold the flat figures only with

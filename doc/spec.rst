@@ -1429,3 +1429,47 @@ their netlist and read alike.
 BIST_FAIL_MAP is GROUPS + 2 bits wide, and software must take the fused
 buffers' bits from INFO. Software that assumes ten groups would read a failing
 fused buffer of ``shingle8`` as a failing bank 8 or 9.
+
+Release 2.0
+-----------
+
+The derivative is released as 2.0 with the layout of its first full pass
+(run 22). Its closing pass (run 24) gave these figures, all five modes at
+the slow, typical and fast corners with 5% on-chip variation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - ``shingle8``, release 2.0
+     - ``shingle``, release 1.2
+   * - worst setup, func (slow)
+     - +1.023 ns
+     - +0.674 ns
+   * - worst hold, every mode (fast)
+     - +0.070 ns
+     - +0.057 ns
+   * - scan_en hold from its pad (slow, fast)
+     - +1.654 ns, +0.645 ns
+     - +1.117 ns, +0.340 ns (read-back)
+   * - workload power (typical)
+     - 101.7 mW
+     - 122.5 mW
+   * - static IR, VDD and VSS
+     - 1.03% and 0.88%
+     - 1.04% and 0.96%
+   * - idle standard-cell power against full load
+     - 13.4%
+     - 10.0%
+   * - cells after synthesis, as sign-off records them
+     - 15,838
+     - 20,042
+
+Its idle share is higher for two reasons. Its full load loses two banks,
+and its clock trunk ahead of the gates, which every idle cycle drives,
+costs 0.83 mW against 0.50 mW on ``shingle`` (run 23). The power bench
+runs one round of eight shots at eight groups, so every group takes one
+shot of the pixel in the full-load window, as the ten-group bench gives
+each of its ten groups one.
+

@@ -7,7 +7,8 @@ record check, for ``shingle`` (release 1.0), ``shingle-eco1`` (release 1.1),
 ``shingle-eco2`` (release 1.2) and the derivative ``shingle8``; the command
 writes it with ``--record`` (the three releases' rows last from the release
 1.2 closing pass, run 20, and ``shingle8``'s from its first full pass, run
-22), and it is committed as written.
+22), and it is committed as written. The closing pass of release 2.0 (run
+24) compared every configuration's rows, and all held.
 Setup and hold are the worst slack at the slow and fast corners in func
 mode unless the record says otherwise.
 
@@ -229,4 +230,13 @@ mode unless the record says otherwise.
      - +0.075 (flow)
      - 0 edges
      - n/a
+     - 57% of its core
+   * - 24 release 2.0 closing
+     - 821088a
+     - ``make signoff`` of all four configurations on a clean clone, the views of 2.0 read back, and the release run of 2.0
+     - +1.023
+     - 0
+     - +0.070
+     - 0 edges
+     - 0 counted, extra rules too
      - 57% of its core

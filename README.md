@@ -13,14 +13,16 @@ SG13G2, at 115 MHz at the slow corner (1.08 V, 125 C).
 
 <img src="doc/layout_routed.png" alt="routed layout" width="360"> <img src="doc/shingle8_routed.png" alt="routed layout of shingle8" width="347">
 
-The derivative `shingle8` (right) is the same chip at GROUPS = 8: eight
-banks and the two fused buffers, ten SRAMs and about 16,000 cells, with the
-same pads, ports, clocks, modes and register map, in a die of 2592 x 2888 um
-against 2692 x 2888 um.
+The derivative `shingle8` (right), release 2.0, is the same chip at
+GROUPS = 8: eight banks and the two fused buffers, ten SRAMs and about
+16,000 cells, with the same pads, ports, clocks, modes and register map, in
+a die of 2592 x 2888 um against 2692 x 2888 um. Take release 1.2 for a
+module that spreads its shots over ten groups, and release 2.0 for eight.
+Both dies fit one package (integration notes, The eight-group part).
 
 ## Targets and results
 
-Three releases are signed off. Release 1.0 is the placed and routed design;
+Four releases are signed off. Release 1.0 is the placed and routed design;
 release 1.1 is a metal-only ECO on its routed database that holds RANK at
 the median or below and delays scan_en for hold
 ([run record 16](runs/16-release-1.1-eco.rst)); release 1.2 is a metal
@@ -38,17 +40,21 @@ Release 1.0's figures come from its closing pass
 ([run 13](runs/13-closing-pass.rst)), and the rebuilt 1.0 gave the same
 ones.
 
-The derivative `shingle8` has had its first full pass on its fixed outline
+Release 2.0 is the derivative `shingle8`, laid out on its own fixed outline
 ([run 21](runs/21-shingle8-synthesis-floorplan.rst),
-[run 22](runs/22-shingle8-first-full-pass.rst)): `signoff run
-signoff/shingle8.toml` on the working build of commit 233c62d, all five
-modes at three corners with the kit's extra rules counted, gave SIGNOFF
-PASS, and every own check passed. It is not yet signed off as a release:
-its outline is not yet in the locked limits, it has no hand-off views, and
-neither a release run nor the closing `make signoff` of all four
-configurations has been made. Its column below gives the figures of run 22.
+[run 22](runs/22-shingle8-first-full-pass.rst)), with its idle power
+examined and its power bench run in whole rounds
+([run 23](runs/23-shingle8-idle-power.rst)). `make signoff` on a clean
+clone of commit 821088a, in an empty environment, rebuilt all four
+configurations equal to their digests and gave SIGNOFF PASS for `shingle`,
+`shingle-eco1`, `shingle-eco2` and `shingle8`, each with its record
+compared, the last two with the kit's extra rules counted and no marker,
+and every own check passed, in 147 minutes;
+`signoff run signoff/shingle8.toml --release` on that clean build gave
+SIGNOFF PASS ([run record 24](runs/24-release-2.0-closing.rst)). The
+column of 2.0 below gives the figures of run 24.
 
-| target | limit | release 1.0 | release 1.1 | release 1.2 | shingle8, first pass, not yet signed off as a release | run |
+| target | limit | release 1.0 | release 1.1 | release 1.2 | release 2.0 (shingle8) | run |
 |---|---|---|---|---|---|---|
 | event rate over the accumulation window | at least 115 M events/s | 115.002 | 115.002 | 115.002 | 115.002 | bench `+test=workload` |
 | fuse pass | at most 522 cycles | 519 | 519 | 519 | 519 | bench `+test=workload` |
@@ -57,7 +63,7 @@ configurations has been made. Its column below gives the figures of run 22.
 | hold, every mode and corner | met | +0.057 ns (fast) | +0.057 ns (fast) | +0.057 ns (fast) | +0.070 ns (fast) | sign-off slack |
 | scan_en against the 25 MHz test clock, input 0 to 18 ns | met | hold -1.925 ns (slow), -0.893 ns (fast); not in 1.0's sign-off | hold +1.085 ns (slow), +0.332 ns (fast); sign-off mode `scan_enable` | 1.1's wires; hold +1.117 ns (slow), +0.340 ns (fast) in the hand-off read-back on the flow's parasitics; sign-off mode `scan_enable` | hold +1.654 ns (slow), +0.645 ns (fast) by the flow's own tree and repair; sign-off mode `scan_enable` | `make scan-enable-tree`, [review E2](doc/design_review.rst) |
 | static IR drop at the workload power, VDD and VSS | at most 1.6% (2% at 1.25 times) | VDD 1.04% (12.5 mV), VSS 0.96% (11.5 mV) at 122.5 mW | the same | VDD 1.04% (12.5 mV), VSS 0.96% (11.5 mV) at 122.5 mW, with the split links | VDD 1.03% (12.4 mV), VSS 0.88% (10.5 mV) at 101.7 mW, links split | sign-off ir, over a fuse pass while a frame streams out |
-| idle standard-cell power against full load | at most 15% | 10.0% | 10.0% | 10.0% | 13.3% | `make power-idle` |
+| idle standard-cell power against full load | at most 15% | 10.0% | 10.0% | 10.0% | 13.4%, in whole rounds of eight shots ([run 23](runs/23-shingle8-idle-power.rst)) | `make power-idle` |
 | flops behind clock gates | at least 95% | 97.2% | 97.2% | 97.2% | 96.8% | `make gate-share` |
 | root clock gate enables | at least 10% of the period in hand | 71.6% (6.225 ns, func) | 71.6% | 71.6% | 73.2% (6.362 ns, func) | `make clock-gates` |
 | spare-cell group from every flop | at most 150 um | 128.1 um | 128.1 um as placed; 207.3 um from a whole group, 105 of 111 groups whole | as 1.1 | 126.8 um | `make spare-distance`, `make eco1-spare-coverage` |
@@ -74,13 +80,16 @@ configurations has been made. Its column below gives the figures of run 22.
 | metal-only change | no cell added, removed, moved or resized; the layers that the release keeps are unchanged | n/a | 0, 0, 0, 0; 53 nets rerouted; only Metal2 to Metal5 and Via1 to Via4 differ | 0, 0, 0, 0; only TopMetal1, TopMetal2, TopVia2 and the fill of Metal2, Metal3 and Metal5 differ from 1.1 | n/a | sign-off frozen and goals, `make eco1-gds-xor`, `make eco2-gds-xor` |
 | global routing | no overflow | 0 edges, and 0 with 0.10 more held back | incremental | unchanged | 0 edges, Metal5 holding 10% back | [run 08](runs/08-global-route-overflow.rst) |
 | cells after synthesis | at most 40,000 (twice the planned 20,000) | 20,033 | 20,042 (patched RTL) | 20,042 (patched RTL) | 15,838 (ceiling 34,000, twice the planned 17,000) | sign-off size |
-| die area, frozen at RTL freeze | at most 7,774,496 um2 | 2692 x 2888 um (7,774,496 um2) | the same | the same | 2592 x 2888 um (7,485,696 um2), its own goal; fixed at its first floorplan | sign-off goals |
+| die area, frozen at RTL freeze | at most 7,774,496 um2 | 2692 x 2888 um (7,774,496 um2) | the same | the same | 2592 x 2888 um (7,485,696 um2), its own locked limit; fixed at its first floorplan | sign-off goals |
 | core utilization | 54% at the floorplan | 54.0% of the frozen core (56.7% routed) | the same | the same | 53.9% of its core at the floorplan (57% routed) | floorplan stage of run 13, [run 07](runs/07-frozen-outline.rst) |
 | RTL against the final netlist | every register | 4,027 of 4,027 proved | 4,027 of 4,027 proved against the patched RTL | 4,027 of 4,027 proved against the patched RTL | 3,602 of 3,602 proved against the patched RTL | sign-off rtl |
 | coverage, lines and branches | at least 90% | 99.4%, 99.1% | 99.4%, 99.1% | 99.4%, 99.1% | 99.4%, 99.1% | sign-off coverage |
 | mutants caught, all and control | 85%, 70% | 90%, 100% | 90%, 100% | 90%, 100% | 90%, 95%; the new survivor proved harmless (`make g8-mutant-proofs`) | sign-off mutants, [run 11](runs/11-surviving-mutants.rst) |
-| east outputs timed against out_clk from the hand-off Liberty | every corner, within the read-back's 20 ps | no arc | no arc | arcs from out_clk, 17 ps at most from the flat run | no views yet | `make eco2-readback`, [review E4](doc/design_review.rst) |
-| an SDC in the views for every sign-off mode | every mode | four, as its sign-off | four of five (no `scan_enable`) | five | no views yet | `make eco2-handoff`, [review E5](doc/design_review.rst) |
+| east outputs timed against out_clk from the hand-off Liberty | every corner, within the read-back's 20 ps | no arc | no arc | arcs from out_clk, 17 ps at most from the flat run | arcs from out_clk, 12 ps at most from the flat run | `make eco2-readback`, `make g8-readback`, [review E4](doc/design_review.rst) |
+| an SDC in the views for every sign-off mode | every mode | four, as its sign-off | four of five (no `scan_enable`) | five | five | `make eco2-handoff`, `make g8-handoff`, [review E5](doc/design_review.rst) |
+| flat worst slack of the hand-off netlist and SPEF against the layout flow | within 20 ps, func and scan_enable, every corner | not read | not read | not read | 2 ps at most | `make g8-readback` |
+| hand-off LEF against the GDS, outline and pin labels | agree | not read | not read | not read | 2592 x 2888 um, 59 pins agree | `make g8-readback` |
+| one pad order on both dies, for one package | same pads, sides and order | n/a | n/a | n/a | 75 pads agree with `shingle`'s | `make package-check`, [review F3](doc/design_review.rst) |
 
 ## Releases
 
@@ -89,15 +98,21 @@ configurations has been made. Its column below gives the figures of run 22.
 | 1.0 | cb73eba | df73295 | [13](runs/13-closing-pass.rst), [15](runs/15-release.rst) | the placed and routed chip; RANK may hold ranks above the median, and scan_en misses hold at the test clock edge |
 | 1.1 | 93833b5 | 390b93f | [16](runs/16-release-1.1-eco.rst), [17](runs/17-extra-drc-rules.rst), [18](runs/18-release-1.1-closing.rst) | metal ECO of 1.0: RANK limited to (GROUPS - 1) / 2, INFO revision 2, scan_en delayed through spare gates |
 | 1.2 | 86b956c | 732cf6f | [19](runs/19-release-1.2-cleanup.rst), [20](runs/20-release-1.2-closing.rst) | metal clean-up of 1.1: pad links split below the slot width, Metal2, Metal3 and Metal5 filled again on one grid, out_clk in the Liberty view, all five SDCs |
+| 2.0 | 821088a | the commit that lands this README | [21](runs/21-shingle8-synthesis-floorplan.rst) to [24](runs/24-release-2.0-closing.rst) | the derivative `shingle8` at GROUPS = 8, release 1.1's function on its own die of 2592 x 2888 um, views as 1.2's |
 
-Take release 1.2. Each release was signed off by `make signoff` on a clean
-clone of its design commit and by `signoff run ... --release` (runs 15, 18
-and 20). Releases 1.0 to 1.2 stay buildable: the
-RTL and constraints of 1.0 are as they were, the flow scripts keep their
-behaviour by default, and `make release1-rebuilt`, `make release11-rebuilt`
-and `make release12-rebuilt` hold the rebuilt netlist, DEF and GDS content
-to the digests in `eco/release-1.0.sha256`, `eco/release-1.1.sha256` and
-`eco/release-1.2.sha256`. Release 1.1 is made from 1.0 by `make eco1` into
+Take release 1.2 for ten groups and release 2.0 for eight. Each release was
+signed off by `make signoff` on a clean clone of its design commit and by
+`signoff run ... --release` (runs 15, 18, 20 and 24). Every release stays
+buildable: the RTL and constraints of 1.0 are as they were, the flow scripts
+keep their behaviour by default, and `make release1-rebuilt`,
+`make release11-rebuilt`, `make release12-rebuilt` and
+`make release20-rebuilt` hold the rebuilt netlist, DEF and GDS content to
+the digests in `eco/release-1.0.sha256`, `eco/release-1.1.sha256`,
+`eco/release-1.2.sha256` and `eco/release-2.0.sha256`. Release 2.0 is
+built by `make g8-handoff` into `build/g8/`: the patched copy of the RTL
+(release 1.1's RANK patch and `shingle8/groups.patch`), the layout with
+`shingle8/settings.tcl`, the GDS and the hand-off views, signed off by
+`signoff/shingle8.toml` with the kit's extra rules counted. Release 1.1 is made from 1.0 by `make eco1` into
 `build/eco1/`: the patched RTL, model and bench (`eco/rank_limit.patch`),
 the ECO stage `flow/eco1.tcl`, the GDS and the hand-off views, signed off by
 `signoff/shingle_eco1.toml`. Release 1.2 is made from 1.1 by `make eco2`
@@ -105,17 +120,20 @@ into `build/eco2/`: the clean-up stage `flow/eco2.tcl`, the merged GDS, the
 refill `scripts/gds_refill.py` and the hand-off views, signed off by
 `signoff/shingle_eco2.toml` with the kit's extra rules counted. Software
 tells 1.0 from the later parts by INFO (0x010A on 1.0, 0x020A on 1.1 and
-1.2, 0x0208 on `shingle8`) or by writing RANK with 15, which reads back 9 on 1.0 and 4 on 1.1 and
-1.2; 1.1 and 1.2 differ only in metal that software cannot see.
+1.2, 0x0208 on 2.0) or by writing RANK with 15, which reads back 9 on 1.0,
+4 on 1.1 and 1.2 and 3 on 2.0; 1.1 and 1.2 differ only in metal that
+software cannot see.
 
 The hand-off views of each release are the GDS, LEF, Liberty at the slow,
 typical and fast corners, the final netlist, SPEF for each corner and one
 SDC for each mode, built into `build/handoff/` (1.0), `build/eco1/handoff/`
-(1.1) and `build/eco2/handoff/` (1.2). Only 1.2's Liberty view carries
-out_clk, and only its views carry `scan_enable.sdc`; `make eco2-readback`
-reads them back. The hand-off reports are the sign-off excerpts in
+(1.1), `build/eco2/handoff/` (1.2) and `build/g8/handoff/` (2.0). Only the
+Liberty views of 1.2 and 2.0 carry out_clk, and only their views carry
+`scan_enable.sdc`; `make eco2-readback` and `make g8-readback` read them
+back. The hand-off reports are the sign-off excerpts in
 `runs/signoff/` (DRC, LVS, power and IR of both rails), the IR maps
-`doc/ir_vdd.png` and `doc/ir_vss.png`, and the netlist simulations of
+`doc/ir_vdd.png` and `doc/ir_vss.png` (`doc/shingle8_ir_vdd.png` and
+`doc/shingle8_ir_vss.png` for 2.0), and the netlist simulations of
 [run 14](runs/14-netlist-simulations.rst) and of runs 18 and 20. Chip
 integration and the board designer start from
 [doc/integration.rst](doc/integration.rst).
@@ -130,18 +148,17 @@ trees, spares, routing with no global overflow, filler, the ECO stages, GDS
 and hand-off views; the project's own sign-off checks; the integration
 notes; release 1.0, the release 1.1 ECO and the release 1.2 clean-up.
 
-The derivative `shingle8`, part 1: its sources as patches on a copy, the
-first synthesis by unit, the outline fixed at its first floorplan (die
-2592 x 2888 um, core 1871.04 x 1701.00 um at 54%) with a goal on its die
-area and the plan check on it in CI, its layout through routing, the pad
-links split and the one-grid fill from the first pass, scan_en timed in its
-own mode by the flow, its first whole sign-off run and own checks (runs 21
-and 22), and its function, flow, equivalence and plan checks in CI. The
-flow serves it through `shingle8/settings.tcl`, and releases 1.0 to 1.2
-rebuilt to their digests after the shared scripts changed: `make signoff`
-on a clean clone of commit 1c70fe1 gave SIGNOFF PASS for `shingle`,
-`shingle-eco1` and `shingle-eco2` with every own check passing, in
-109 minutes (run 22).
+Release 2.0, the derivative `shingle8`: its sources as patches on a copy,
+the first synthesis by unit, the outline fixed at its first floorplan (die
+2592 x 2888 um, core 1871.04 x 1701.00 um at 54%) and now in its locked
+limits, its layout through routing, the pad links split and the one-grid
+fill from the first pass, scan_en timed in its own mode by the flow, its
+hand-off views and their read-back, the package check of both dies, its
+idle power examined (runs 21 to 24), and its function, flow, equivalence,
+plan and package checks in CI. `make signoff` on a clean clone of commit
+821088a gave SIGNOFF PASS for all four configurations with their records
+compared and their digests held, in 147 minutes, and the release run of
+2.0 gave SIGNOFF PASS (run 24).
 
 RTL freeze was declared at commit edbdacd and its outline, a core of
 1971.36 x 1954.26 um in a die of 2692 x 2888 um, is fixed in the floorplan
@@ -149,21 +166,20 @@ settings. Since release 1.0 the RTL is in the lock, and changes to it come
 only as ECO patches.
 
 Open and known:
-- `shingle8` is not released: its die area (7,485,696 um2) still has to go
-  into the locked limits, which allow `shingle`'s 7,774,496 um2 until then
-  (review D3), and its hand-off views, release run and the closing
-  `make signoff` of all four configurations (about 3.5 hours, review D1)
-  are the next part. Its record rows were written by its first run with
-  `--record`, so that run did not compare them.
-- The router's own check of `shingle8`'s filled layout reports 5 TopMetal1
+- Release 2.0's idle standard-cell power is 13.4% of full load against
+  `shingle`'s 10.0%, within the 15% limit. The rise is in the clock trunk
+  ahead of the gates, which drives about the same wire with twice as many
+  sg13g2_buf_16, and in a full load two banks smaller; no layout setting
+  carried over from the ten-group floorplan was found to cause it, and the
+  tree builder's choice was not traced further
+  ([run 23](runs/23-shingle8-idle-power.rst)).
+- The router's own check of release 2.0's filled layout reports 5 TopMetal1
   spacing faults between I/O fillers and bond pads or a split pad link in
   the pad ring, on the cells' abstracts; the kit's deck on the GDS counts
-  none (run 22).
-- `shingle8`'s idle power is 13.3% of full load against `shingle`'s 10.0%,
-  within the 15% limit. The rise is in its clock tree (2.22 against
-  1.86 mW idle), whose sizing was not looked into (run 22). Its power bench
-  runs 10 shots a pixel, which at eight groups is not a whole number of
-  rounds.
+  none (run 22, on the layout that 2.0 releases).
+- The sign-off command's release bars leave out the kit's extra rules on a
+  design of over 10,000 cells, so the release run of 2.0 did not count
+  them; the closing `make signoff` did, with no marker (run 24).
 - Release 1.2's release run used the working build of its design commit,
   whose 1.2 files equal the clean clone's by digest, and the record rows of
   `shingle-eco2` came from runs of the figure checks on that build before
@@ -223,24 +239,29 @@ layout, the floorplan plan check, the scan chain check and the scan shift
 simulation. Beside them it runs the same function checks on `shingle8`,
 its register file bench, its flow through global placement, the
 equivalence check of its placed netlist, its early sign-off run, its plan
-check on the fixed outline and its netlist benches.
+check on the fixed outline and its netlist benches. Last, `make
+package-check` holds both placed layouts to one pad order and sees it fail
+on a case with two pads swapped.
 
 `make signoff` rebuilds everything from committed files: synthesis, the
 layout flow through routing, filler and the ECO stage, the GDS and the
 hand-off views of release 1.0 and its digests, the release 1.1 ECO with its
-GDS, views and digests, and the release 1.2 clean-up with its GDS and
-views. It then runs the sign-off command on the three releases, release
-1.2's beside the other two because the kit's extra rules make it the
-longest, and the project's own checks on each (about 2 hours 15 minutes on 15 cores, run 20).
-It also builds `shingle8` to its GDS; `make g8-signoff` builds and signs
-off the derivative alone (`signoff run signoff/shingle8.toml` and
-`make g8-scripts`, about 70 minutes, run 22), and `make g8-signoff-run`
-runs its sign-off on a built layout.
+GDS, views and digests, the release 1.2 clean-up with its GDS and views,
+and release 2.0 with its GDS, views and digests. It then runs the sign-off
+command on the four configurations, those of 1.2 and 2.0 beside the other
+two because the kit's extra rules make them the longest, and the project's
+own checks on each, the read-back of 2.0's views and the package check on
+both routed layouts (147 minutes on 15 cores, run 24). `make g8-signoff`
+builds and signs off the derivative alone, and `make g8-signoff-run` runs
+its sign-off on a built layout.
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make eco1` and
 `make eco2` build release 1.1 or 1.2 alone from a built predecessor.
 `make handoff`, `make ir-maps`, `make handoff-readback`, `make pad-drive`
-and `make signoff-excerpts` give 1.0's hand-off views and reports, and
-`make eco2-readback` reads 1.2's views back. `make all` stops at placement.
+and `make signoff-excerpts` give 1.0's hand-off views and reports,
+`make eco2-readback` and `make g8-readback` read the views of 1.2 and 2.0
+back, `make g8-ir-maps` draws 2.0's IR maps, `make clock-tree-power` breaks
+idle power down by part of the clock network after `make power-idle`, and
+`make package-table` writes the bond pad table of both dies. `make all` stops at placement.
 Build results go to `build/`, which may be a link to a cache folder.
 
 Tools the project needs on the machine:
@@ -258,10 +279,10 @@ Tools the project needs on the machine:
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `shingle.sv` is the chip top |
 | `tb/`, `model/` | top-level testbench and its reference model |
-| `tests/` | unit benches, scan and netlist benches, formal mutant proofs |
+| `tests/` | unit benches, scan and netlist benches, formal mutant proofs, and written test inputs in `tests/cases/` |
 | `constraints/` | one SDC per mode: func, shift, capture, bist, and scan_enable for scan_en itself |
 | `flow/` | layout scripts by stage, in OpenROAD's commands, the release 1.1 ECO and 1.2 clean-up stages, and the GDS and own-check make includes |
-| `eco/` | releases 1.1 and 1.2: the RTL, model and bench patches, the design description, make rules and the digests of releases 1.0, 1.1 and 1.2 |
+| `eco/` | releases 1.1 and 1.2: the RTL, model and bench patches, the design description, make rules and the digests of releases 1.0, 1.1, 1.2 and 2.0 |
 | `shingle8/` | the derivative: its GROUPS patch, bench and proof patches, design description, layout settings, plan figures and make rules |
 | `scripts/` | own checks, hand-off reports and GDS assembly |
 | `tools/` | everything that names the team tools |
