@@ -98,7 +98,7 @@ column of 2.0 below gives the figures of run 24.
 | 1.0 | cb73eba | df73295 | [13](runs/13-closing-pass.rst), [15](runs/15-release.rst) | the placed and routed chip; RANK may hold ranks above the median, and scan_en misses hold at the test clock edge |
 | 1.1 | 93833b5 | 390b93f | [16](runs/16-release-1.1-eco.rst), [17](runs/17-extra-drc-rules.rst), [18](runs/18-release-1.1-closing.rst) | metal ECO of 1.0: RANK limited to (GROUPS - 1) / 2, INFO revision 2, scan_en delayed through spare gates |
 | 1.2 | 86b956c | 732cf6f | [19](runs/19-release-1.2-cleanup.rst), [20](runs/20-release-1.2-closing.rst) | metal clean-up of 1.1: pad links split below the slot width, Metal2, Metal3 and Metal5 filled again on one grid, out_clk in the Liberty view, all five SDCs |
-| 2.0 | 821088a | the commit that lands this README | [21](runs/21-shingle8-synthesis-floorplan.rst) to [24](runs/24-release-2.0-closing.rst) | the derivative `shingle8` at GROUPS = 8, release 1.1's function on its own die of 2592 x 2888 um, views as 1.2's |
+| 2.0 | 821088a | 38bdce4 | [21](runs/21-shingle8-synthesis-floorplan.rst) to [24](runs/24-release-2.0-closing.rst) | the derivative `shingle8` at GROUPS = 8, release 1.1's function on its own die of 2592 x 2888 um, views as 1.2's |
 
 Take release 1.2 for ten groups and release 2.0 for eight. Each release was
 signed off by `make signoff` on a clean clone of its design commit and by
