@@ -7,6 +7,10 @@ HANDOFF_GDS     ?= $(GDS_FILE)
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES   ?= func shift capture bist
 
+# The folder of the modes' SDC files, and files that they source
+HANDOFF_SDC_DIR    ?= constraints
+HANDOFF_SDC_INPUTS ?=
+
 # A clock forwarded to an output, as its name, its source port and the
 # division from it, for example 'out_clk clk 2'. Empty leaves the Liberty
 # view as the model writer gives it.
@@ -19,7 +23,7 @@ HANDOFF_FORWARDED_ENV = $(if $(HANDOFF_FORWARDED_CLOCK), FORWARDED_CLOCK="$(HAND
 # corner. With several corners in one session the fast model takes the slow
 # clock-to-output, so each corner runs alone.
 $(HANDOFF_DIR)/shingle.%.lib $(HANDOFF_DIR)/shingle.%.spef: \
-    $(HANDOFF_DEF) $(basename $(HANDOFF_DEF)).%.spef $(HANDOFF_SDC) flow/handoff_corner.tcl flow/settings.tcl $(FLOW_SETTINGS) \
+    $(HANDOFF_DEF) $(basename $(HANDOFF_DEF)).%.spef $(HANDOFF_SDC) $(HANDOFF_SDC_INPUTS) flow/handoff_corner.tcl flow/settings.tcl $(FLOW_SETTINGS) \
     $(if $(HANDOFF_FORWARDED_CLOCK),flow/handoff_forwarded_clock.tcl scripts/liberty_forwarded_clock.py)
 	@mkdir -p $(HANDOFF_DIR)
 	$(HANDOFF_ENV) CORNER=$* SDC_FILE=$(HANDOFF_SDC) SPEF_BASE=$(basename $(HANDOFF_DEF))$(HANDOFF_FORWARDED_ENV) \
@@ -39,9 +43,10 @@ $(HANDOFF_DIR)/shingle.lef $(HANDOFF_DIR)/shingle.v &: \
 	  { tail -20 $(HANDOFF_DIR)/views.log; exit 1; }
 	@cat $(HANDOFF_DIR)/views.time
 
-$(HANDOFF_DIR)/%.sdc: $(HANDOFF_DEF) constraints/%.sdc flow/handoff_sdc.tcl flow/settings.tcl $(FLOW_SETTINGS)
+$(HANDOFF_DIR)/%.sdc: $(HANDOFF_DEF) $(HANDOFF_SDC_DIR)/%.sdc $(HANDOFF_SDC_INPUTS) flow/handoff_sdc.tcl flow/settings.tcl \
+    $(FLOW_SETTINGS)
 	@mkdir -p $(HANDOFF_DIR)
-	$(HANDOFF_ENV) SDC_FILE=constraints/$*.sdc \
+	$(HANDOFF_ENV) SDC_FILE=$(HANDOFF_SDC_DIR)/$*.sdc \
 	  $(PNR) -exit flow/handoff_sdc.tcl > $(HANDOFF_DIR)/$*.sdc.log 2>&1 || \
 	  { tail -20 $(HANDOFF_DIR)/$*.sdc.log; exit 1; }
 

@@ -147,3 +147,18 @@ route-clean:
 pnr-clean: route-clean
 
 .PHONY: spares cts global_route detail_route fill eco route routed_picture route-clean
+
+# Timing of a final layout under the constraints of TIMING_SDC and of
+# FLOW_SETTINGS's modes, in every mode and corner: a speed grade that keeps
+# a released layout. Only the report is written.
+TIMING_DB  ?= $(PNR_DIR)/final.odb
+TIMING_SDC ?= $(FUNC_SDC)
+TIMING_LOG ?= $(PNR_DIR)/final_timing.log
+
+final-timing:
+	@mkdir -p $(dir $(TIMING_LOG))
+	@NUM_CORES=$(PNR_THREADS) RESULTS_DIR=$(dir $(TIMING_LOG)) INPUT_DB=$(TIMING_DB) SDC_FILE=$(TIMING_SDC) \
+	  $(PNR) -exit flow/final_timing.tcl > $(TIMING_LOG) 2>&1 || { tail -20 $(TIMING_LOG); exit 1; }
+	@sed -n '/^Final layout/,$$p' $(TIMING_LOG) | grep -E "^(Final layout|  [a-z_]+ +(setup|hold) +worst)"
+
+.PHONY: final-timing
