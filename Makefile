@@ -23,15 +23,17 @@ include eco/eco1.mk
 include eco/eco2.mk
 include shingle8/shingle8.mk
 include shingle8/function.mk
+include shingle8_125/shingle8_125.mk
 
 SIGNOFF_CORES ?= 4
 CI_DIR        := build/ci
 
-# Checks of every landing: shingle's and release 1.1's in this order, and
-# beside them the derivative's
+# Checks of every landing: shingle's and release 1.1's in this order, beside
+# them the derivative's, whose placed layout the speed grade's early check
+# then reads, and beside both the speed grade's bench
 ci: export SYNTH_THREADS = 4
 ci:
-	$(MAKE) --no-print-directory -j 2 ci-releases ci-derivative
+	$(MAKE) --no-print-directory -j 3 ci-releases ci-derivative ci-grade
 	CHECKS_DIR=build/checks/ci-package scripts/run_checks.sh package-check
 
 ci-releases: export CHECKS_DIR = build/checks/ci
@@ -41,7 +43,11 @@ ci-releases:
 ci-derivative: export CHECKS_DIR = build/checks/ci-g8
 ci-derivative:
 	scripts/run_checks.sh g8-function g8-unit-spi-regs g8-flow-ci g8-equiv-placed g8-early-placed g8-check-plan-placed \
-	  g8-netlist-benches
+	  g8-netlist-benches g125-early-placed
+
+ci-grade: export CHECKS_DIR = build/checks/ci-g125
+ci-grade:
+	scripts/run_checks.sh g125-function group-slack-case
 
 # RTL and testbench
 signoff-function:
@@ -69,20 +75,22 @@ early: $(PNR_DIR)/7_detail_place.def
 	signoff run signoff/shingle.toml -j $(SIGNOFF_CORES) --early $<
 
 # Sign-off: every result rebuilt to GDS, then the sign-off command and the
-# project's own checks on the final layouts of all four configurations.
+# project's own checks on the final layouts of all five configurations.
 # Release 1.0 is rebuilt and held to its digests, the release 1.1 ECO is made
 # on its layout and held to its own, release 1.2 is cleaned up from 1.1 and
-# held to its digests, and release 2.0, the derivative shingle8, is built to
-# its hand-off views and held to its digests. Release 1.2's run and 2.0's,
-# which count the kit's extra rules on one thread for most of their time, go
-# beside the other releases' runs.
+# held to its digests, release 2.0, the derivative shingle8, is built to its
+# hand-off views and held to its digests, and release 2.1, its speed grade
+# shingle8_125 on the same layout, gets its own views and is held to the
+# same digests. Release 1.2's, 2.0's and 2.1's runs, which count the kit's
+# extra rules on one thread for most of their time, go beside the other
+# releases' runs.
 SIGNOFF_OUT ?= build/signoff/shingle
 
 signoff: export SYNTH_THREADS = 8
 signoff:
 	scripts/run_checks.sh route gds handoff release1-rebuilt eco1 release11-rebuilt eco2 release12-rebuilt \
-	  g8-handoff release20-rebuilt
-	$(MAKE) --no-print-directory -j 3 signoff-release12 signoff-releases signoff-release20
+	  g8-handoff release20-rebuilt g125-handoff release21-rebuilt
+	$(MAKE) --no-print-directory -j 4 signoff-release12 signoff-releases signoff-release20 signoff-release21
 
 signoff-release12: export CHECKS_DIR = build/checks/release12
 signoff-release12:
@@ -97,6 +105,11 @@ signoff-release20: export G8_SIGNOFF_CORES = 4
 signoff-release20:
 	scripts/run_checks.sh g8-signoff-run g8-scripts g8-readback package-check-final
 
+signoff-release21: export CHECKS_DIR = build/checks/release21
+signoff-release21: export G125_SIGNOFF_CORES = 3
+signoff-release21:
+	scripts/run_checks.sh g125-signoff-run g125-groups g125-scripts g125-readback
+
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
 SIGNOFF_FLAGS ?=
 
@@ -109,4 +122,4 @@ check-scan-final: $(PNR_DIR)/final.def
 scan-shift-final: $(PNR_DIR)/final.v
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$<
 
-.PHONY: all ci ci-releases ci-derivative eco1-function signoff signoff-release12 signoff-releases signoff-release20 signoff-run check-scan-final scan-shift-final signoff-function flow-ci early-placed early check-scan-placed
+.PHONY: all ci ci-releases ci-derivative ci-grade eco1-function signoff signoff-release12 signoff-releases signoff-release20 signoff-release21 signoff-run check-scan-final scan-shift-final signoff-function flow-ci early-placed early check-scan-placed

@@ -96,11 +96,13 @@ eco1-spare-coverage:
 
 # A release as rebuilt here against its digests: netlist and DEF byte for
 # byte, the GDS without the dates in its headers. Arguments: the digest file
-# and the release number.
+# and the release number. Lines of the digest file that start with # are
+# comments, and a file with no digest line fails.
 define release_rebuilt
 	@fail=0; \
-	test -s $(1) || { echo "$@ FAIL: no digests in $(1)"; exit 1; }; \
+	grep -q '^[0-9a-f]\{64\} ' $(1) 2>/dev/null || { echo "$@ FAIL: no digests in $(1)"; exit 1; }; \
 	while read -r expected path; do \
+	  case $$expected in '#'*|'') continue ;; esac; \
 	  case $$path in \
 	    *.gds) actual=$$($(GDS_PYTHON) scripts/gds_digest.py $$path | cut -d' ' -f1) ;; \
 	    *) actual=$$(sha256sum $$path | cut -d' ' -f1) ;; \

@@ -90,6 +90,7 @@ fill-coverage:
 CLOCK_GATE_DIR   := $(OWN_CHECKS_DIR)/clock_gates
 CLOCK_GATE_SPEF  ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 CLOCK_GATE_MODES ?= func shift capture bist
+CLOCK_GATE_SDC   ?= constraints
 CLOCK_GATE_LIBS  := \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
@@ -101,7 +102,7 @@ clock-gates:
 	@test -f "$(CLOCK_GATE_SPEF)" || { echo "clock-gates FAIL: no sign-off parasitics $(CLOCK_GATE_SPEF)"; exit 1; }
 	@rm -rf $(CLOCK_GATE_DIR) && mkdir -p $(CLOCK_GATE_DIR)
 	@for mode in $(CLOCK_GATE_MODES); do \
-	  DEF_FILE=$(LAYOUT_DEF) SPEF_FILE=$(CLOCK_GATE_SPEF) SDC_FILE=constraints/$$mode.sdc \
+	  DEF_FILE=$(LAYOUT_DEF) SPEF_FILE=$(CLOCK_GATE_SPEF) SDC_FILE=$(CLOCK_GATE_SDC)/$$mode.sdc \
 	  CORNER_LIBS="$(CLOCK_GATE_LIBS)" TSV_FILE=$(CLOCK_GATE_DIR)/$$mode.tsv \
 	  $(OPENROAD) -no_splash -exit scripts/clock_gates.tcl > $(CLOCK_GATE_DIR)/$$mode.log 2>&1 & \
 	done; wait

@@ -1,5 +1,6 @@
-# One package for shingle and shingle8: the bond pad table of both dies and
-# the check that they share one pad order
+# One package for shingle, shingle8 and its speed grade shingle8_125: the bond
+# pad table of the two layouts and the check that all three dies share one
+# pad order. The speed grade's die is release 2.0's layout.
 
 PACKAGE_PYTHON ?= python3
 PACKAGE_OUT    ?= build/package
@@ -14,35 +15,42 @@ package-table:
 	@$(PACKAGE_PYTHON) scripts/pad_table.py --def shingle=$(PACKAGE_DEF) --def shingle8=$(PACKAGE_DEF8) \
 	  --rst $(PACKAGE_TABLE) --tsv $(PACKAGE_OUT)/pad_table.tsv
 
-# The check runs on the placed layouts, and then on a derivative with two
-# east pads swapped, where it must name exactly those two pads
+# The check runs on the placed layouts, and then with two east pads swapped
+# on the second die and then on the third, where it must name exactly those
+# two pads
 PACKAGE_CHECK_DEF  ?= build/pnr/6_global_place.def
 PACKAGE_CHECK_DEF8 ?= build/g8/pnr/6_global_place.def
+PACKAGE_CHECK_DEF125 ?= $(PACKAGE_CHECK_DEF8)
 PACKAGE_CASE       := tests/cases/swapped_pads.def
 PACKAGE_CASE_PADS  := out_valid out_clk
 
 package-check:
-	@$(PACKAGE_PYTHON) scripts/pad_table.py --check \
-	  --def shingle=$(PACKAGE_CHECK_DEF) --def shingle8=$(PACKAGE_CHECK_DEF8) | sed 's/^/  /'; \
+	@$(PACKAGE_PYTHON) scripts/pad_table.py --check --def shingle=$(PACKAGE_CHECK_DEF) \
+	  --def shingle8=$(PACKAGE_CHECK_DEF8) --def shingle8_125=$(PACKAGE_CHECK_DEF125) | sed 's/^/  /'; \
 	status=$${PIPESTATUS[0]}; \
-	[ $$status -eq 0 ] || { echo "package-check FAIL: on $(PACKAGE_CHECK_DEF) and $(PACKAGE_CHECK_DEF8)"; exit 1; }
-	@echo "  swapped case $(PACKAGE_CASE) against $(PACKAGE_CHECK_DEF):"
-	@output=$$($(PACKAGE_PYTHON) scripts/pad_table.py --check \
-	  --def shingle=$(PACKAGE_CHECK_DEF) --def shingle8=$(PACKAGE_CASE)); \
-	status=$$?; \
-	echo "$$output" | sed 's/^/    /'; \
-	[ $$status -ne 0 ] || { echo "package-check FAIL: the swapped case passes"; exit 1; }; \
-	failures=$$(echo "$$output" | grep -c "FAIL"); \
-	for pad in $(PACKAGE_CASE_PADS); do \
-	  echo "$$output" | grep -qF "FAIL: $$pad is east" || { echo "package-check FAIL: the swapped case does not name $$pad"; exit 1; }; \
-	done; \
-	[ $$failures -eq $(words $(PACKAGE_CASE_PADS)) ] || \
-	  { echo "package-check FAIL: the swapped case fails for more than the swap"; exit 1; }
-	@echo "package-check PASS: one pad order on both dies, and the swap of $(firstword $(PACKAGE_CASE_PADS)) and $(lastword $(PACKAGE_CASE_PADS)) is found"
+	[ $$status -eq 0 ] || \
+	  { echo "package-check FAIL: on $(PACKAGE_CHECK_DEF), $(PACKAGE_CHECK_DEF8) and $(PACKAGE_CHECK_DEF125)"; exit 1; }
+	@for dies in "$(PACKAGE_CASE) $(PACKAGE_CHECK_DEF125)" "$(PACKAGE_CHECK_DEF8) $(PACKAGE_CASE)"; do \
+	  set -- $$dies; \
+	  echo "  swapped case with shingle8=$$1 and shingle8_125=$$2:"; \
+	  output=$$($(PACKAGE_PYTHON) scripts/pad_table.py --check \
+	    --def shingle=$(PACKAGE_CHECK_DEF) --def shingle8=$$1 --def shingle8_125=$$2); \
+	  status=$$?; \
+	  echo "$$output" | sed 's/^/    /'; \
+	  [ $$status -ne 0 ] || { echo "package-check FAIL: the swapped case passes"; exit 1; }; \
+	  failures=$$(echo "$$output" | grep -c "FAIL"); \
+	  for pad in $(PACKAGE_CASE_PADS); do \
+	    echo "$$output" | grep -qF "FAIL: $$pad is east" || { echo "package-check FAIL: the swapped case does not name $$pad"; exit 1; }; \
+	  done; \
+	  [ $$failures -eq $(words $(PACKAGE_CASE_PADS)) ] || \
+	    { echo "package-check FAIL: the swapped case fails for more than the swap"; exit 1; }; \
+	done
+	@echo "package-check PASS: one pad order on all three dies, and the swap of $(firstword $(PACKAGE_CASE_PADS)) and $(lastword $(PACKAGE_CASE_PADS)) is found on the second die and on the third"
 
 # The same check on the routed layouts
 package-check-final:
-	@$(MAKE) --no-print-directory package-check PACKAGE_CHECK_DEF=build/pnr/final.def PACKAGE_CHECK_DEF8=build/g8/pnr/final.def
+	@$(MAKE) --no-print-directory package-check PACKAGE_CHECK_DEF=build/pnr/final.def PACKAGE_CHECK_DEF8=build/g8/pnr/final.def \
+	  PACKAGE_CHECK_DEF125=build/g8/pnr/final.def
 
 # The swapped case, made again from the derivative's placed layout
 PACKAGE_CASE_SOURCE ?= build/g8/pnr/6_global_place.def

@@ -283,8 +283,13 @@ def compare(dies, count):
     for die in dies:
         if len(die.pads) != count:
             failures.append(f"{die.label} has {len(die.pads)} pads, not {count}")
+    for second in dies[1:]:
+        failures += compare_pair(dies[0], second)
+    return failures
 
-    first, second = dies
+
+def compare_pair(first, second):
+    failures = []
     for name in sorted(set(first.pads) | set(second.pads)):
         if name not in second.pads:
             failures.append(f"{name} is on {first.label} and not on {second.label}")
@@ -453,7 +458,9 @@ def die_argument(text):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="dies", action="append", type=die_argument, required=True,
-                        metavar="LABEL=PATH", help="a die's DEF, given twice, the reference die first")
+                        metavar="LABEL=PATH",
+                        help="a die's DEF, the reference die first; twice for a table, twice or more for --check,"
+                             " which compares each die with the reference")
     parser.add_argument("--check", action="store_true", help="compare the dies and write nothing")
     parser.add_argument("--rst", help="table to write")
     parser.add_argument("--tsv", help="the same table, tab separated")
@@ -461,8 +468,9 @@ def main():
     arguments = parser.parse_args()
 
     name = "package-check" if arguments.check else "package-table"
-    if len(arguments.dies) != 2 or arguments.dies[0][0] == arguments.dies[1][0]:
-        print(f"{name} FAIL: give exactly two dies with different labels")
+    labels = [label for label, _ in arguments.dies]
+    if len(set(labels)) != len(labels) or len(labels) < 2 or (len(labels) != 2 and not arguments.check):
+        print(f"{name} FAIL: give two dies with different labels, or more with --check")
         return 1
     if not arguments.check and not (arguments.rst or arguments.tsv):
         print(f"{name} FAIL: give --rst or --tsv, or --check")
@@ -481,13 +489,16 @@ def main():
     if failures:
         return 1
 
-    first, second = dies
-    shift = moves(dies)
     for die in dies:
         print(f"{die.label}: die {number(die.width)} x {number(die.height)} um, {len(die.pads)} pads, {die.path}")
-    for side, count, pitch, other_pitch, inward, sideways, distance, where in summary(dies, shift):
-        print(f"{side:<6} {count:>3} pads, pitch {pitch} um on {first.label} and {other_pitch} um on {second.label},"
-              f" inward {inward} um, along {sideways} um, largest move {distance} um ({where})")
+    first = dies[0]
+    for second in dies[1:]:
+        pair = [first, second]
+        shift = moves(pair)
+        for side, count, pitch, other_pitch, inward, sideways, distance, where in summary(pair, shift):
+            print(f"{side:<6} {count:>3} pads, pitch {pitch} um on {first.label} and {other_pitch} um on {second.label},"
+                  f" inward {inward} um, along {sideways} um, largest move {distance} um ({where})")
+    shift = moves(dies[:2])
 
     if arguments.rst:
         write_rst(arguments.rst, dies, shift)
@@ -495,7 +506,8 @@ def main():
         write_tsv(arguments.tsv, dies, shift)
     written = ", ".join(path for path in (arguments.rst, arguments.tsv) if path)
     outcome = f"wrote {written}" if written else "the same sides and order"
-    print(f"{name} PASS: {len(first.pads)} pads on {first.label} and {second.label}, {outcome}")
+    others = " and ".join(die.label for die in dies[1:])
+    print(f"{name} PASS: {len(first.pads)} pads on {first.label} and {others}, {outcome}")
     return 0
 
 

@@ -20,7 +20,11 @@ foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} 
 read_db $signoff_dir/layout/final.odb
 
 # Constraints first, so that the parasitics find their loads
-read_sdc constraints/scan_enable.sdc
+if {[info exists ::env(SCAN_ENABLE_SDC)] && $::env(SCAN_ENABLE_SDC) ne {}} {
+  read_sdc $::env(SCAN_ENABLE_SDC)
+} else {
+  read_sdc constraints/scan_enable.sdc
+}
 set_propagated_clock [all_clocks]
 set spef $signoff_dir/parasitics/$corner.spef
 sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
