@@ -180,9 +180,12 @@ g125-scan-enable-tree:
 	done; \
 	echo "g125-scan-enable-tree REPORT: figures above"
 
-# Floorplan and scan plan of the final layout, against the derivative's figures
+# Floorplan and scan plan of the layout as placed, against the derivative's
+# figures; the grade's placement is release 2.0's. The spare flops that the
+# spare stage adds after placement carry no scan, so the plan reads the
+# placed layout.
 g125-check-plan:
-	$(G8_PLAN) $(MAKE) --no-print-directory check_plan CHECK_DEF=$(G8_PNR)/final.def
+	$(G8_PLAN) $(MAKE) --no-print-directory check_plan CHECK_DEF=$(G8_PNR)/7_detail_place.def
 
 .PHONY: g125-scan-enable-tree g125-check-plan
 
