@@ -11,16 +11,19 @@ G125_SDC     := constraints/shingle8_125
 G125_MODES   := func shift capture bist scan_enable
 G125_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-# Patched copy, as for the derivative. The RTL must come out equal to release
-# 2.0's copy, and the bench must run its event clock at 16.0 ns.
-g125-src: g8-src
+# Patched copy, as for the derivative, made apart from the derivative's so
+# that both can be made at once. The grade's own patch may touch the bench
+# alone, so the RTL is release 2.0's copy, and the bench must run its event
+# clock at 16.0 ns.
+g125-src:
+	@if grep '^+++ ' shingle8_125/bench_clocks.patch | grep -v '^+++ b/tb/'; then \
+	  echo "g125-src: shingle8_125/bench_clocks.patch touches more than the bench"; exit 1; fi
 	@rm -rf $(G125_SRC).new && mkdir -p $(G125_SRC).new
 	@cp -r rtl model tb $(G125_SRC).new/
 	@for patch in $(G125_PATCHES); do patch -s -p1 -d $(G125_SRC).new < $$patch || exit 1; done
 	@mkdir -p $(G125_SRC)
 	@rsync -rc --delete $(G125_SRC).new/ $(G125_SRC)/
 	@rm -rf $(G125_SRC).new
-	@diff -r $(G8_SRC)/rtl $(G125_SRC)/rtl > /dev/null || { echo "g125-src: the RTL differs from release 2.0's copy"; exit 1; }
 	@grep -q 'real event_period = 16.0;' $(G125_SRC)/tb/shingle_tb.sv || { echo "g125-src: the bench's event clock is not 16.0 ns"; exit 1; }
 	@echo "patched sources in $(G125_SRC)"
 
@@ -108,15 +111,19 @@ g125-signoff-run: g125-src
 
 .PHONY: g125-signoff-run
 
-# Netlist benches of the speed grade: the derivative's copy with the core
-# clock at 8.0 ns and the event clock at 16.0 ns
+# Netlist benches of the speed grade: the derivative's patch and then the
+# core clock at 8.0 ns and the event clock at 16.0 ns, in a copy of their own
+# so that the derivative's checks can run beside them
 G125_NETLIST_TB    := $(G125_DIR)/tests/netlist
 G125_NETLIST_PATCH := shingle8_125/netlist_clocks.patch
 
-g125-netlist-tb: g8-netlist-tb
+g125-netlist-tb:
 	@rm -rf $(G125_NETLIST_TB) && mkdir -p $(G125_NETLIST_TB)
-	@cp $(G8_NETLIST_TB)/* $(G125_NETLIST_TB)/
+	@cp tests/netlist/* $(G125_NETLIST_TB)/
+	@patch -s -p3 -d $(G125_NETLIST_TB) < $(G8_NETLIST_PATCH)
 	@patch -s -p3 -d $(G125_NETLIST_TB) < $(G125_NETLIST_PATCH)
+	@for bench in bist_tb power_tb; do grep -q 'localparam int GROUPS = 8;' $(G125_NETLIST_TB)/$$bench.sv || \
+	  { echo "g125-netlist-tb: $$bench does not set GROUPS = 8"; exit 1; }; done
 	@for bench in bist_tb power_tb reset_x_tb; do \
 	  grep -q 'real core_period = 8.0;' $(G125_NETLIST_TB)/$$bench.sv && \
 	  grep -q 'real event_period = 16.0;' $(G125_NETLIST_TB)/$$bench.sv || \
@@ -141,7 +148,7 @@ g125-ir-maps:
 # in all five modes.
 G125_OWN     := $(G125_DIR)/own
 G125_SCRIPTS := bist-netlist reset-x power-idle clock-tree-power gate-share spare-distance fill-coverage clock-gates \
-  check_scan scan-shift g8-mutant-proofs g125-scan-enable-tree g125-check-plan
+  check_scan scan-shift g125-mutant-proofs g125-scan-enable-tree g125-check-plan
 
 g125-scripts: export CHECKS_DIR = $(G125_DIR)/checks
 g125-scripts: export OWN_CHECKS_DIR = $(G125_OWN)
@@ -163,6 +170,19 @@ g125-scripts: g125-netlist-tb
 	scripts/run_checks.sh $(G125_SCRIPTS)
 
 .PHONY: g125-scripts
+
+# The derivative's formal proofs of the mutants that no bench catches, on the
+# grade's copy of the RTL, in folders of their own
+G125_FORMAL := $(G125_DIR)/tests/formal
+
+g125-mutant-proofs: g125-src
+	@rm -rf $(G125_FORMAL) && mkdir -p $(G125_FORMAL)
+	@cp tests/formal/* $(G125_FORMAL)/
+	@patch -s -p3 -d $(G125_FORMAL) < $(G8_FORMAL_PATCH)
+	@bash $(G125_FORMAL)/prove.sh $(G125_OWN)/formal && echo "g125-mutant-proofs PASS" || \
+	  { echo "g125-mutant-proofs FAIL"; exit 1; }
+
+.PHONY: g125-mutant-proofs
 
 # scan_en from its pad in the grade's scan_enable mode, on the grade's
 # sign-off parasitics, at each corner
