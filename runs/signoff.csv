@@ -67,3 +67,20 @@ shingle8,setup_slack_ns,1.02291
 shingle8,synth_cells,15838
 shingle8,timed_endpoints,66357
 shingle8,wire_length_um,2.05562e+06
+shingle8_125,bench_event_rate_meps,125
+shingle8_125,bench_fuse_cycles,519
+shingle8_125,bench_power_window_end_ns,126644
+shingle8_125,bench_power_window_start_ns,122500
+shingle8_125,cell_area_um2,444397
+shingle8_125,core_area_um2,3.18264e+06
+shingle8_125,die_area_um2,7.4857e+06
+shingle8_125,excepted_endpoints,23088
+shingle8_125,exceptions,17
+shingle8_125,hold_slack_ns,0.069892
+shingle8_125,max_delays_ns,8
+shingle8_125,period_ns,8
+shingle8_125,power_mw,110.467
+shingle8_125,setup_slack_ns,0.34891
+shingle8_125,synth_cells,15838
+shingle8_125,timed_endpoints,66357
+shingle8_125,wire_length_um,2.05562e+06
