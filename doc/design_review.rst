@@ -328,3 +328,46 @@ cases. The status is that of release 2.0's closing pass (run 24).
      - Run 23 moved no sign-off figure and the layout did not change. The release run and the closing ``make signoff`` compare the rows as they are.
      - the record check of ``signoff run signoff/shingle8.toml`` in the release run and in ``make signoff``
      - closed: record 19 of 19 in both (run 24)
+
+Speed grade plan review
+=======================
+
+The review of the speed grade's plan and its locked limits raised four cases
+(Shingle-LHF specification, Speed grade shingle8_125). The status is that
+of the grade's first full pass (runs 25 and 26); the closing ``make
+signoff`` of all five configurations is still to run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 26 21 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - G1
+     - The plan's budget for wire and skew on the macro read paths was 0.45 ns; 8.0 - 6.70 - 0.335 - 0.24 - 0.32 leaves 0.405 ns.
+     - minor
+     - The plan says 0.41 ns. Its conclusion rests on release 2.0's measured +1.023 ns at 8.695 ns, which gives about +0.35 ns at 8.0 ns, and stands.
+     - the worst macro read path of the speed grade in its run record: sign-off timing of release 2.0's layout under the grade's SDC
+     - closed: +0.349 ns on bank 0's B_DOUT[16] into its capture register, skew net of the reconvergence credit 0.139 ns (run 25); the same in the grade's full sign-off (run 26)
+   * - G2
+     - ``max_delay_ns = 8.0`` binds every mode. The released SDCs bound rst_n at 8.695 ns in the test modes and the crossings at 8.695 ns in func and bist, so reused as they are the sdc check fails in five modes.
+     - minor
+     - The grade has its own SDC for each of the five modes in ``constraints/shingle8_125/``, every period in one file, and every crossing and rst_n bound at 8.0 ns. The released SDCs stay unchanged.
+     - sign-off sdc of ``shingle8_125`` in all five modes; the releases' digests held
+     - passes: sdc 54 of 54 items, every set_max_delay at 8.0 ns (runs 25, 26); releases 1.0 to 2.0 held to their digests awaits the closing ``make signoff``; 2.0's digests hold in the working build
+   * - G3
+     - ev_clk, out_div_clk and the port paths lose 1.349 ns at 16.0 ns, not 0.674 ns, so a path at +1.2 ns in release 2.0 would fail; the records gave one worst path per mode, so none could be ruled out.
+     - minor
+     - Release 2.0's routed database was timed with the grade's SDC in every mode and corner first, and the worst slack of every clock and port group reported beside 2.0's, before any layout decision. Every group is met, so the grade keeps 2.0's layout.
+     - ``make g125-g3-groups``: the table in run 25; ``make g125-groups`` on the grade's own sign-off run, in ``make signoff``
+     - closed: every group met; the least are the macro read paths (+0.349 ns), rst_n in the test modes (+1.462 ns) and the west bus (+3.698 ns), which lost 1.349 ns as the review said (run 25)
+   * - G4
+     - With 8.0 and 16.0 ns the clock ratio is exactly two with coincident edges, while the plan claims any slower bus works; a 57.5 MHz sensor under the 125 MHz core (ratio 2.17) ran nowhere, and the FIFO loss count is specified at a ratio of two.
+     - minor
+     - The bench copy's clock patch lets a run set the event period, and the grade's bench adds a workload run at 17.391 ns under the 8.0 ns core.
+     - ``+test=workload +event_period_ns=17.391`` in the bench of ``shingle8_125``
+     - passes: 115.002 M events/s with no lost event, fuse pass 519 cycles; the goal reads the 62.5 MHz run, 125.000 M events/s (run 26)

@@ -672,6 +672,10 @@ and bits 15 to 8 the revision, or writes RANK with 15 and reads it back.
      - 0x0208
      - 3
      - 10 bits, banks 0 to 7 and the fused buffers in bits 8 and 9
+   * - ``shingle8_125`` release 2.1
+     - 0x0208
+     - 3
+     - 10 bits, as on 2.0; the part marking tells the grades apart
 
 Software that assumes ten groups would read a failing fused buffer of
 ``shingle8`` as a failing bank 8 or 9, so it must place the buffers' bits
@@ -858,6 +862,181 @@ flat run.
      - 0.433 ns
      - 1.556 ns
 
+The 125 MHz speed grade, shingle8_125
+=====================================
+
+``shingle8_125`` is the die of ``shingle8`` signed off for a 125 MHz core
+clock and an event bus of up to 62.5 MHz, released as 2.1. It is the same
+silicon as release 2.0: the same netlist, layout and GDS, signed off at the
+higher clock (run record Speed grade shingle8_125, release 2.0's layout at
+125 MHz). Its figures come from its first full sign-off pass (run 26).
+
+Which part to take
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - part
+     - release
+     - clk
+     - event bus
+   * - shots over ten groups
+     - ``shingle``
+     - 1.2
+     - up to 115 MHz
+     - up to 57.5 MHz
+   * - shots over eight groups, bus up to 57.5 MHz
+     - ``shingle8`` or ``shingle8_125``
+     - 2.0 or 2.1
+     - up to 115 MHz (2.0), up to 125 MHz (2.1)
+     - up to 57.5 MHz
+   * - shots over eight groups, bus above 57.5 and up to 62.5 MHz
+     - ``shingle8_125``
+     - 2.1
+     - 125 MHz
+     - up to 62.5 MHz
+
+The event bus may run at any rate up to half of clk, since the core reads
+the FIFO once a core cycle. A module with a 57.5 MHz sensor gains from the
+faster grade only the shorter fuse pass and frame: the pass of 519 cycles
+takes 4.15 us at 125 MHz against 4.51 us, and a frame 16.5 us against
+18.0 us. The accumulation rate follows the bus, 115.0 M events/s at
+57.5 MHz and 125.0 M events/s at 62.5 MHz.
+
+Telling the grades apart
+------------------------
+
+INFO reads 0x0208 on both grades, RANK reads back 3 after a write of 15,
+and BIST_FAIL_MAP has the same ten bits: software cannot tell the two
+grades apart. The part marking does, and the module must record which
+grade it holds. A part marked 2.0 is specified for 115 MHz and a
+57.5 MHz bus only, whatever its layout shares with 2.1.
+
+Clocks and interface timing
+---------------------------
+
+clk runs at up to 125 MHz, and ev_clk at up to 62.5 MHz, asynchronous to
+it. out_clk is clk divided by two, 62.5 MHz at 125 MHz. spi_sclk stays at
+25 MHz at most, and the test modes at 25 MHz. The budgets at the pads keep
+their values in ns (table under Interface timing): the west inputs change
+2.0 to 7.8 ns after the ev_clk edge, which leaves 8.2 ns of the 16.0 ns
+period for the sensor's data to be captured instead of 9.6 ns, and the east
+outputs are valid 7.0 ns before the next out_clk edge of 16.0 ns.
+
+The smallest margins at the pads in run 26, every mode and corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - setup slack, ``shingle8_125`` (ns)
+     - setup slack, ``shingle8`` at 115 MHz (ns)
+     - hold slack, both (ns)
+   * - event bus inputs
+     - 3.698 (ev_data[4], func, slow)
+     - 5.047
+     - 0.471 (shift, fast)
+   * - east outputs against out_clk
+     - 4.694 (out_frame, func, slow)
+     - 6.042
+     - 0.382 (func, fast)
+   * - SPI and scan_en inputs, north
+     - 13.037 (scan_en, scan_enable, slow)
+     - 13.037
+     - 0.498 (shift, fast)
+   * - spi_miso
+     - 10.945 (shift, slow)
+     - 10.945
+     - 2.164 (func, fast)
+
+Power and IR drop
+-----------------
+
+Power at the workload grows with the clock; the same bench window, a fuse
+pass while a frame streams out, is 8% shorter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``shingle8_125`` (run 26)
+     - ``shingle8`` (run 24)
+   * - workload power
+     - 110.5 mW
+     - 101.7 mW
+   * - SRAM macros
+     - 82.0 mW
+     - 75.4 mW
+   * - pads
+     - 7.9 mW
+     - 7.3 mW
+   * - static IR drop on VDD at the workload power, limit 1.6%
+     - 13.5 mV (1.12%)
+     - 12.4 mV (1.03%)
+   * - static IR rise on VSS at the workload power, limit 1.6%
+     - 11.4 mV (0.95%)
+     - 10.5 mV (0.88%)
+   * - idle standard-cell power against full load, limit 15%
+     - 13.3% (3.07 of 23.00 mW)
+     - 13.4% (2.83 of 21.17 mW)
+
+The supply must deliver the grade's higher current; the worst points of
+both rails lie where they do on ``shingle8``, along the spine between the
+bank columns.
+
+.. image:: shingle8_125_ir_vdd.png
+   :width: 600
+   :alt: static drop on VDD of shingle8_125, run 26
+
+.. image:: shingle8_125_ir_vss.png
+   :width: 600
+   :alt: static rise on VSS of shingle8_125, run 26
+
+Package
+-------
+
+The grade's die is ``shingle8``'s, so the package and bond diagram of
+``shingle8`` (One package for both parts) take it unchanged. ``make
+package-check`` holds all three dies, ``shingle``, ``shingle8`` and
+``shingle8_125``, to one pad order.
+
+Hand-off views of each grade
+----------------------------
+
+``make g125-handoff`` builds the views of 2.1 into
+``build/g8_125/handoff``: release 2.0's GDS, LEF, final netlist and SPEF for
+each corner, the five SDC files of the grade, and Liberty at the slow,
+typical and fast corners timed under the grade's constraints, with out_clk
+and the east outputs' arcs from it. The arcs are delays and do not change
+with the period, so they equal 2.0's (table under The eight-group part,
+Hand-off views). ``make g125-readback`` reads the views back as for 2.0,
+with the flat worst slack held to the layout flow's timing of the same
+layout under the grade's constraints (``make g125-flow-timing``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - ``shingle8``, release 2.0
+     - ``shingle8_125``, release 2.1
+   * - folder
+     - ``build/g8/handoff``
+     - ``build/g8_125/handoff``
+   * - GDS, LEF, netlist, SPEF
+     - the layout's
+     - the same files as 2.0's
+   * - SDC, five modes
+     - core_clk 8.695 ns, ev_clk, out_div_clk and out_clk 17.39 ns, crossings and rst_n 8.695 ns
+     - core_clk 8.0 ns, ev_clk, out_div_clk and out_clk 16.0 ns, crossings and rst_n 8.0 ns
+   * - Liberty, three corners
+     - timed under 2.0's SDC
+     - timed under 2.1's SDC; the same arcs from out_clk
+   * - read-back
+     - ``make g8-readback``: flat slack within 2 ps, arcs within 12 ps, LEF and GDS agree
+     - ``make g125-readback``: flat slack within 2 ps, arcs within 12 ps, LEF and GDS agree
+
 Estimates
 =========
 
@@ -888,6 +1067,10 @@ function. The forwarded clock figures under Hand-off views come from its
 read-back. Release 2.0, ``shingle8``, was signed off by ``make signoff`` of
 all four configurations on a clean checkout of commit 821088a and by its
 release run (run 24), whose figures the section The eight-group part gives.
+Release 2.1, the speed grade ``shingle8_125`` on 2.0's layout, passed its
+first full sign-off with the kit's extra rules counted and its release run
+(run 26), whose figures the section The 125 MHz speed grade gives; its
+closing ``make signoff`` of all five configurations is still to run.
 
 These items are known and stay open:
 

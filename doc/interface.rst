@@ -315,7 +315,7 @@ bits of STATUS show datapath state and follow the datapath reset.
      - INFO
      - RO
      - 0x020A
-     - [3:0] GROUPS, [15:8] revision: 2 on release 1.1 and later, 1 on release 1.0. The derivative shingle8 reads 0x0208.
+     - [3:0] GROUPS, [15:8] revision: 2 on release 1.1 and later, 1 on release 1.0. The derivative shingle8 and its speed grade shingle8_125 read 0x0208.
    * - 0x02
      - CTRL
      - RW
@@ -538,3 +538,55 @@ Where requests meet
      - The bits set so far are returned. The order of reads and failures is free.
    * - A read in the frame after a write to the same register
      - Returns the stored value of the write.
+
+Speed grade shingle8_125
+========================
+
+The speed grade ``shingle8_125`` (release 2.1) is the eight-group part
+``shingle8`` at a faster core clock, and everything above holds for it but
+the clock rates below and the times that follow from them. Counts in core
+cycles and out_clk periods stay as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - item
+     - ``shingle8_125``
+     - ``shingle`` and ``shingle8``
+   * - ``clk``
+     - 125 MHz (8.0 ns) at most, 25 MHz in the test modes
+     - 115 MHz (8.695 ns) at most, 25 MHz in the test modes
+   * - ``ev_clk``
+     - 62.5 MHz (16.0 ns) at most; any slower rate
+     - 57.5 MHz (17.391 ns) at most; any slower rate
+   * - ``out_clk``
+     - ``clk`` divided by 2, 62.5 MHz (16.0 ns)
+     - ``clk`` divided by 2, 57.5 MHz (17.39 ns)
+   * - event bus inputs
+     - change 2.0 to 7.8 ns after the ev_clk edge
+     - the same
+   * - east outputs
+     - valid 7.0 ns before the next out_clk edge, minimum 0 ns
+     - the same
+   * - SPI and the test modes
+     - as in the table under Ports
+     - the same
+   * - first event of a transfer taken, FIFO empty
+     - about 40 to 48 ns after the capturing ev_clk edge
+     - about 43 to 52 ns
+   * - events accumulated at the bus's highest rate, both codes valid
+     - 125.0 M events/s
+     - 115.0 M events/s
+   * - fuse pass, 519 core cycles
+     - 4.15 us
+     - 4.51 us
+   * - frame with its two idle periods, 1,034 out_clk periods
+     - 16.5 us
+     - 18.0 us
+   * - soft reset to the cut of a frame, at most 9 core cycles after edge 32
+     - 72 ns
+     - 78 ns
+
+INFO reads 0x0208 on ``shingle8`` and on ``shingle8_125`` alike, so software
+cannot tell the grades apart; the part marking does.

@@ -1425,8 +1425,15 @@ their netlist and read alike.
      - 2
      - 3
      - bits 9 to 0, buffers in 8 and 9
+   * - ``shingle8_125``
+     - 0x0208
+     - 8
+     - 2
+     - 3
+     - bits 9 to 0, buffers in 8 and 9
 
-BIST_FAIL_MAP is GROUPS + 2 bits wide, and software must take the fused
+The speed grade ``shingle8_125`` is the same silicon as ``shingle8`` and
+reads alike; its part marking tells it apart. BIST_FAIL_MAP is GROUPS + 2 bits wide, and software must take the fused
 buffers' bits from INFO. Software that assumes ten groups would read a failing
 fused buffer of ``shingle8`` as a failing bank 8 or 9.
 
@@ -1473,3 +1480,200 @@ runs one round of eight shots at eight groups, so every group takes one
 shot of the pixel in the full-load window, as the ten-group bench gives
 each of its ten groups one.
 
+
+Speed grade shingle8_125
+========================
+
+``shingle8_125`` is the eight-group die of release 2.0 signed off for a core
+clock of 125 MHz (8.0 ns) at the slow corner, for sensor dies whose event bus
+runs at up to 62.5 MHz. It is released as 2.1. Its netlist, DEF and GDS are
+release 2.0's (run 25 found every clock and port group met on that layout),
+so its function, register map, pads, die and power grid are 2.0's, and the
+section on the derivative holds for it. INFO reads 0x0208 on both grades, so
+software cannot tell them apart, and the part marking does. This section
+gives what differs.
+
+Source and files
+----------------
+
+The design's source is release 2.0's patched copy (release 1.1's RANK patch,
+then the top's GROUPS = 8) with no further RTL change. ``make g125-src`` makes
+that copy again in ``build/g8_125/src``, checks that its RTL equals release
+2.0's copy, and applies one more patch to the bench copy,
+``shingle8_125/bench_clocks.patch``: the event clock runs at 16.0 ns, a run
+may set another period with ``+event_period_ns=``, and the overflow test
+returns to the chosen period after its 100 MHz burst. Nothing else in the
+bench changes. The sign-off command passes the design description's first
+clock period to every bench run, so the core clock follows the description at
+8.0 ns. Every build of the grade goes to ``build/g8_125``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - file
+     - holds
+   * - ``shingle8_125/design.json``
+     - the design description on the grade's copy, clocks at 8.0, 16.0 and 40 ns, and a twelfth bench run, the workload at a 17.391 ns event clock
+   * - ``signoff/shingle8_125.toml``
+     - the sign-off configuration ``shingle8_125`` with its locked limits, on release 2.0's netlist, DEF and GDS
+   * - ``constraints/shingle8_125/``
+     - the five modes' SDC files, with every period in ``periods.sdc``
+   * - ``shingle8_125/settings.tcl``
+     - release 2.0's layout settings with the grade's SDC in every mode, for the flow's timing of the layout and the grade's views
+   * - ``shingle8_125/netlist_clocks.patch``
+     - the netlist benches' clocks at 8.0 and 16.0 ns, on the derivative's copy
+   * - ``shingle8_125/shingle8_125.mk``
+     - the make targets ``g125-src``, ``g125-g3-timing``, ``g125-g3-groups``, ``g125-groups``, ``g125-flow-timing``, ``g125-handoff``, ``g125-readback``, ``g125-signoff-run``, ``g125-scripts``, ``g125-ir-maps`` and ``release21-rebuilt``, and the CI targets ``g125-function``, ``g125-early-placed`` and ``group-slack-case``
+   * - ``eco/release-2.1.sha256``
+     - the netlist, DEF and GDS content of release 2.1, which are release 2.0's
+
+Clocks
+------
+
+============ ================================================ ============ ===================
+clock        source                                           period       setup uncertainty
+============ ================================================ ============ ===================
+core_clk     pad ``clk``                                      8.0 ns       0.240 ns
+ev_clk       pad ``ev_clk`` through ``u_ev_clk_mux``          16.0 ns      0.480 ns
+spi_clk      pad ``spi_sclk`` through ``u_spi_clk_mux``       40 ns        1.2 ns
+out_div_clk  core_clk divided by 2, at ``u_out_clk_mux``      16.0 ns      0.480 ns
+out_clk      out_div_clk forwarded at pad ``out_clk``         16.0 ns      0.480 ns
+============ ================================================ ============ ===================
+
+The setup uncertainty stays 3% of each period and hold 50 ps. BIST runs on the
+functional clocks at 125 MHz, and scan shift, capture and the scan enable
+change at 25 MHz from the clk pad, as on 2.0. Every crossing and the rst_n
+input are bound at one core period, 8.0 ns, in every mode. ev_clk may run at
+any rate up to 62.5 MHz: the core reads the FIFO once a cycle, which is twice
+the bus's transfer rate at 62.5 MHz and more at any slower bus.
+
+Port budgets
+------------
+
+The port budgets are the sensor's and the board's own delays, so they keep
+their values in ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - interface
+     - ``shingle8_125``
+     - ``shingle8``
+   * - event bus, west, against ev_clk
+     - changes 2.0 to 7.8 ns after the edge of 16.0 ns; the chip captures within the 8.2 ns left
+     - the same of 17.391 ns; 9.6 ns left
+   * - east outputs against out_clk
+     - valid 7.0 ns before the next edge of 16.0 ns, minimum 0 ns
+     - the same of 17.39 ns
+   * - SPI, north
+     - inputs change 0 to 18 ns after the edge, spi_miso valid 20 ns before the next, of 40 ns
+     - the same
+   * - every port in the test modes
+     - inputs change up to 18 ns after the edge, outputs valid 20 ns before the next, of 40 ns
+     - the same
+
+Throughput, fuse pass and frames
+--------------------------------
+
+At a 62.5 MHz bus with both codes valid the chip accumulates two events per
+16.0 ns, 125.0 M events/s, and the core reads one event per 8.0 ns cycle, also
+125.0 M events/s. The reader keeps up with the bus exactly, so the FIFO depth
+is again set by latency: the writer counts at most 6 entries in use at full
+rate, and the other 10 take up an ev_clk up to about 0.12% fast against half
+of clk over the default window of 8,192 transfers. A slower bus leaves the
+reader faster than the bus; at 57.5 MHz the chip accumulates 115.0 M
+events/s, which the bench's twelfth run checks with no lost event.
+
+The cycle counts do not change, only their time:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - ``shingle8_125`` at 125 MHz
+     - ``shingle8`` at 115 MHz
+   * - event rate at the bus's highest rate
+     - 125.0 M events/s (62.5 MHz bus)
+     - 115.0 M events/s (57.5 MHz bus)
+   * - fuse pass, 519 cycles (at most 522)
+     - 4.15 us
+     - 4.51 us
+   * - frame with its two idle periods, 1,034 out_clk periods
+     - 16.5 us
+     - 18.0 us
+   * - pixel overhead besides the window, about 580 cycles
+     - 4.6 us
+     - 5.0 us
+   * - shortest window that keeps the chip input bound, about 1,490 cycles
+     - 11.9 us
+     - 13.0 us
+
+The fuse pass is the scanner's dead time between pixels, so the grade
+shortens it by 0.36 us at any bus rate.
+
+Macro read path
+---------------
+
+The read paths of the macros limit the core clock. From the 8.0 ns period
+we take the 0.240 ns uncertainty, a bank's clock to output with the 5% late
+derate and 0.32 ns for the setup of the capture flop. With the plan's 6.70 ns
+for the bank's B_DOUT, 0.41 ns remain for the wire and the clock skew between
+the macro and its capture register (review G1). On release 2.0's layout the
+worst of these paths, bank 0's B_DOUT[16], has +0.349 ns: its clock to output
+is 6.61 ns at its load (6.95 ns derated), the wire 1 ps, and the skew net of
+the reconvergence credit 0.14 ns (run 25). About 130 MHz is the limit of
+these SRAMs without a change to the read pipeline, so 125 MHz is the grade.
+
+What differs from release 2.0
+-----------------------------
+
+Only the clocks and what follows from them: the periods and uncertainties
+above, the bound on crossings and rst_n, the times of the fuse pass and the
+frame, power at the workload, which scales with the clock, and the grade's own
+SDC files, Liberty views and read-back in its views. The netlist, DEF, GDS,
+register map, INFO, pads and package are release 2.0's.
+
+Release 2.1
+-----------
+
+The grade is released as 2.1 on release 2.0's layout. Its first full pass
+(run 26) gave these figures, all five modes at the slow, typical and fast
+corners with 5% on-chip variation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - ``shingle8_125``, release 2.1
+     - ``shingle8``, release 2.0
+   * - core clock at the slow corner
+     - 125 MHz (8.0 ns)
+     - 115 MHz (8.695 ns)
+   * - worst setup, func (slow)
+     - +0.349 ns
+     - +1.023 ns
+   * - worst hold, every mode (fast)
+     - +0.070 ns
+     - +0.070 ns
+   * - least port margin, west bus (setup, slow)
+     - +3.698 ns
+     - +5.047 ns
+   * - scan_en hold from its pad (slow, fast)
+     - +1.654 ns, +0.645 ns
+     - +1.654 ns, +0.645 ns
+   * - workload power (typical)
+     - 110.5 mW
+     - 101.7 mW
+   * - static IR, VDD and VSS
+     - 1.12% and 0.95%
+     - 1.03% and 0.88%
+   * - idle standard-cell power against full load
+     - 13.3%
+     - 13.4%
+   * - event rate at the bus's highest rate
+     - 125.000 M events/s
+     - 115.002 M events/s

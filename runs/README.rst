@@ -4,11 +4,14 @@ Runs
 One row per run that decided something; each has a record beside this file.
 ``signoff.csv`` holds the main figures of the sign-off command for its
 record check, for ``shingle`` (release 1.0), ``shingle-eco1`` (release 1.1),
-``shingle-eco2`` (release 1.2) and the derivative ``shingle8``; the command
-writes it with ``--record`` (the three releases' rows last from the release
-1.2 closing pass, run 20, and ``shingle8``'s from its first full pass, run
-22), and it is committed as written. The closing pass of release 2.0 (run
-24) compared every configuration's rows, and all held.
+``shingle-eco2`` (release 1.2), the derivative ``shingle8`` and its speed
+grade ``shingle8_125``; the command writes it with ``--record`` (the three
+releases' rows last from the release 1.2 closing pass, run 20,
+``shingle8``'s from its first full pass, run 22, and ``shingle8_125``'s
+from its first full pass, run 26), and it is committed as written. The
+closing pass of release 2.0 (run 24) compared every configuration's rows of
+the time, and all held; the release run of 2.1 (run 26) compared
+``shingle8_125``'s.
 Setup and hold are the worst slack at the slow and fast corners in func
 mode unless the record says otherwise.
 
@@ -240,3 +243,21 @@ mode unless the record says otherwise.
      - 0 edges
      - 0 counted, extra rules too
      - 57% of its core
+   * - 25 shingle8_125 timing of 2.0's layout
+     - 4596780
+     - release 2.0's routed database timed under the speed grade's SDCs in five modes at three corners, worst slack of every clock and port group beside 2.0's; layout kept
+     - +0.349 (8.0 ns)
+     - 0
+     - +0.070
+     - 2.0's
+     - n/a
+     - 2.0's
+   * - 26 shingle8_125 first full pass
+     - 4521a3d
+     - the speed grade signed off on 2.0's layout with the extra rules counted and its figures recorded, own checks at 125 MHz, views read back, release run
+     - +0.349 (8.0 ns)
+     - 0
+     - +0.070
+     - 2.0's
+     - 0 counted, extra rules too
+     - 2.0's

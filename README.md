@@ -16,9 +16,13 @@ SG13G2, at 115 MHz at the slow corner (1.08 V, 125 C).
 The derivative `shingle8` (right), release 2.0, is the same chip at
 GROUPS = 8: eight banks and the two fused buffers, ten SRAMs and about
 16,000 cells, with the same pads, ports, clocks, modes and register map, in
-a die of 2592 x 2888 um against 2692 x 2888 um. Take release 1.2 for a
-module that spreads its shots over ten groups, and release 2.0 for eight.
-Both dies fit one package (integration notes, The eight-group part).
+a die of 2592 x 2888 um against 2692 x 2888 um. Its speed grade
+`shingle8_125`, release 2.1, is the same die, netlist and GDS signed off for
+a 125 MHz core clock and an event bus of up to 62.5 MHz, for 125 M events/s.
+Take release 1.2 for a module that spreads its shots over ten groups,
+release 2.0 for eight groups on a bus of up to 57.5 MHz, and release 2.1
+for eight groups on a bus of up to 62.5 MHz. All three dies fit one package
+(integration notes, The eight-group part and The 125 MHz speed grade).
 
 ## Targets and results
 
@@ -54,42 +58,59 @@ and every own check passed, in 147 minutes;
 SIGNOFF PASS ([run record 24](runs/24-release-2.0-closing.rst)). The
 column of 2.0 below gives the figures of run 24.
 
-| target | limit | release 1.0 | release 1.1 | release 1.2 | release 2.0 (shingle8) | run |
-|---|---|---|---|---|---|---|
-| event rate over the accumulation window | at least 115 M events/s | 115.002 | 115.002 | 115.002 | 115.002 | bench `+test=workload` |
-| fuse pass | at most 522 cycles | 519 | 519 | 519 | 519 | bench `+test=workload` |
-| RANK at the median or below | every write | not met: a write of 15 keeps rank 9 | 15 reads back 4 | 15 reads back 4 | 15 reads back 3 | bench `+test=rank_limit`, [review E1](doc/design_review.rst) |
-| setup, every mode, slow, typical and fast corners, 5% OCV | met | +0.674 ns (func, slow) | +0.674 ns (func, slow) | +0.674 ns (func, slow) | +1.023 ns (func, slow) | sign-off slack |
-| hold, every mode and corner | met | +0.057 ns (fast) | +0.057 ns (fast) | +0.057 ns (fast) | +0.070 ns (fast) | sign-off slack |
-| scan_en against the 25 MHz test clock, input 0 to 18 ns | met | hold -1.925 ns (slow), -0.893 ns (fast); not in 1.0's sign-off | hold +1.085 ns (slow), +0.332 ns (fast); sign-off mode `scan_enable` | 1.1's wires; hold +1.117 ns (slow), +0.340 ns (fast) in the hand-off read-back on the flow's parasitics; sign-off mode `scan_enable` | hold +1.654 ns (slow), +0.645 ns (fast) by the flow's own tree and repair; sign-off mode `scan_enable` | `make scan-enable-tree`, [review E2](doc/design_review.rst) |
-| static IR drop at the workload power, VDD and VSS | at most 1.6% (2% at 1.25 times) | VDD 1.04% (12.5 mV), VSS 0.96% (11.5 mV) at 122.5 mW | the same | VDD 1.04% (12.5 mV), VSS 0.96% (11.5 mV) at 122.5 mW, with the split links | VDD 1.03% (12.4 mV), VSS 0.88% (10.5 mV) at 101.7 mW, links split | sign-off ir, over a fuse pass while a frame streams out |
-| idle standard-cell power against full load | at most 15% | 10.0% | 10.0% | 10.0% | 13.4%, in whole rounds of eight shots ([run 23](runs/23-shingle8-idle-power.rst)) | `make power-idle` |
-| flops behind clock gates | at least 95% | 97.2% | 97.2% | 97.2% | 96.8% | `make gate-share` |
-| root clock gate enables | at least 10% of the period in hand | 71.6% (6.225 ns, func) | 71.6% | 71.6% | 73.2% (6.362 ns, func) | `make clock-gates` |
-| spare-cell group from every flop | at most 150 um | 128.1 um | 128.1 um as placed; 207.3 um from a whole group, 105 of 111 groups whole | as 1.1 | 126.8 um | `make spare-distance`, `make eco1-spare-coverage` |
-| decap and filler in free row space | all | no empty site | no empty site | no empty site | no empty site | `make fill-coverage` |
-| eight scan chains balanced | within 5% | 504 to 505 flops (0.2%) | the same chains | the same chains | 451 to 452 flops (0.22%) | `make check_scan` |
-| scan shift through every chain, final netlist | passes | passes | passes | passes | passes | `make scan-shift` |
-| BIST on every macro, final netlist | passes | passes, and finds injected faults | the same | the same | passes on ten macros, fail map of ten bits names the injected faults | `make bist-netlist` |
-| no control output unknown after reset, final netlist | passes | passes | passes | passes | passes | `make reset-x` |
-| east outputs change only at out_clk edges, through every reset | passes | passes in every bench run | the same | the same | passes in every bench run | bench, [review C2](doc/design_review.rst) |
-| antenna, LVS | clean | clean | clean | clean | clean | sign-off antenna, lvs |
-| DRC with pads, seal ring and fill | clean | no counted marker | no counted marker | no counted marker | no counted marker | sign-off drc |
-| kit's extra DRC rules | clean | not run | not met: 37 markers in 5 classes, all in 1.0's fill or frozen TopMetal, listed | clean: 863 rules, no marker; the 37 markers of 1.1 mended at their causes | clean: 863 rules, no marker | [run 17](runs/17-extra-drc-rules.rst), sign-off drc of `shingle-eco2` |
-| fill density | within every window | passes | passes | passes; least Metal2 window 28.3% | passes; every layer on one grid, 0 fill shapes too close | sign-off drc |
-| metal-only change | no cell added, removed, moved or resized; the layers that the release keeps are unchanged | n/a | 0, 0, 0, 0; 53 nets rerouted; only Metal2 to Metal5 and Via1 to Via4 differ | 0, 0, 0, 0; only TopMetal1, TopMetal2, TopVia2 and the fill of Metal2, Metal3 and Metal5 differ from 1.1 | n/a | sign-off frozen and goals, `make eco1-gds-xor`, `make eco2-gds-xor` |
-| global routing | no overflow | 0 edges, and 0 with 0.10 more held back | incremental | unchanged | 0 edges, Metal5 holding 10% back | [run 08](runs/08-global-route-overflow.rst) |
-| cells after synthesis | at most 40,000 (twice the planned 20,000) | 20,033 | 20,042 (patched RTL) | 20,042 (patched RTL) | 15,838 (ceiling 34,000, twice the planned 17,000) | sign-off size |
-| die area, frozen at RTL freeze | at most 7,774,496 um2 | 2692 x 2888 um (7,774,496 um2) | the same | the same | 2592 x 2888 um (7,485,696 um2), its own locked limit; fixed at its first floorplan | sign-off goals |
-| core utilization | 54% at the floorplan | 54.0% of the frozen core (56.7% routed) | the same | the same | 53.9% of its core at the floorplan (57% routed) | floorplan stage of run 13, [run 07](runs/07-frozen-outline.rst) |
-| RTL against the final netlist | every register | 4,027 of 4,027 proved | 4,027 of 4,027 proved against the patched RTL | 4,027 of 4,027 proved against the patched RTL | 3,602 of 3,602 proved against the patched RTL | sign-off rtl |
-| coverage, lines and branches | at least 90% | 99.4%, 99.1% | 99.4%, 99.1% | 99.4%, 99.1% | 99.4%, 99.1% | sign-off coverage |
-| mutants caught, all and control | 85%, 70% | 90%, 100% | 90%, 100% | 90%, 100% | 90%, 95%; the new survivor proved harmless (`make g8-mutant-proofs`) | sign-off mutants, [run 11](runs/11-surviving-mutants.rst) |
-| east outputs timed against out_clk from the hand-off Liberty | every corner, within the read-back's 20 ps | no arc | no arc | arcs from out_clk, 17 ps at most from the flat run | arcs from out_clk, 12 ps at most from the flat run | `make eco2-readback`, `make g8-readback`, [review E4](doc/design_review.rst) |
-| an SDC in the views for every sign-off mode | every mode | four, as its sign-off | four of five (no `scan_enable`) | five | five | `make eco2-handoff`, `make g8-handoff`, [review E5](doc/design_review.rst) |
-| flat worst slack of the hand-off netlist and SPEF against the layout flow | within 20 ps, func and scan_enable, every corner | not read | not read | not read | 2 ps at most | `make g8-readback` |
-| hand-off LEF against the GDS, outline and pin labels | agree | not read | not read | not read | 2592 x 2888 um, 59 pins agree | `make g8-readback` |
-| one pad order on both dies, for one package | same pads, sides and order | n/a | n/a | n/a | 75 pads agree with `shingle`'s | `make package-check`, [review F3](doc/design_review.rst) |
+Release 2.1 is the speed grade `shingle8_125`: release 2.0's netlist,
+layout and GDS signed off for a 125 MHz core clock (8.0 ns) and an event
+bus of up to 62.5 MHz, with constraints, bench clocks and hand-off views of
+its own. Timing 2.0's routed database under the grade's constraints met
+every clock group and port group in every mode and corner, the least being
+the macro read paths at +0.349 ns, so the grade keeps 2.0's layout
+([run 25](runs/25-shingle8-125-timing.rst)). Its first full pass
+([run 26](runs/26-shingle8-125-first-pass.rst)) passed every check of
+`signoff run signoff/shingle8_125.toml` with the kit's extra rules counted
+and no marker, and recorded its figures; every own check passed at
+125 MHz, its views were built and read back, and
+`signoff run signoff/shingle8_125.toml --release` gave SIGNOFF PASS on the
+working build of commit 4521a3d, equal to 2.0's digests.
+The closing `make signoff` of all five configurations on a clean clone is
+still open. The column of 2.1 below gives the figures of run 26.
+
+| target | limit | release 1.0 | release 1.1 | release 1.2 | release 2.0 (shingle8) | release 2.1 (shingle8_125) | run |
+|---|---|---|---|---|---|---|---|
+| event rate over the accumulation window | at least 115 M events/s | 115.002 | 115.002 | 115.002 | 115.002 | 125.000 at a 62.5 MHz bus, its own limit of 125; 115.002 at 57.5 MHz | bench `+test=workload` |
+| fuse pass | at most 522 cycles | 519 | 519 | 519 | 519 | 519 (4.15 us) | bench `+test=workload` |
+| RANK at the median or below | every write | not met: a write of 15 keeps rank 9 | 15 reads back 4 | 15 reads back 4 | 15 reads back 3 | 15 reads back 3 | bench `+test=rank_limit`, [review E1](doc/design_review.rst) |
+| setup, every mode, slow, typical and fast corners, 5% OCV | met | +0.674 ns (func, slow) | +0.674 ns (func, slow) | +0.674 ns (func, slow) | +1.023 ns (func, slow) | +0.349 ns (func, slow) at 8.0 ns | sign-off slack |
+| hold, every mode and corner | met | +0.057 ns (fast) | +0.057 ns (fast) | +0.057 ns (fast) | +0.070 ns (fast) | +0.070 ns (fast) | sign-off slack |
+| scan_en against the 25 MHz test clock, input 0 to 18 ns | met | hold -1.925 ns (slow), -0.893 ns (fast); not in 1.0's sign-off | hold +1.085 ns (slow), +0.332 ns (fast); sign-off mode `scan_enable` | 1.1's wires; hold +1.117 ns (slow), +0.340 ns (fast) in the hand-off read-back on the flow's parasitics; sign-off mode `scan_enable` | hold +1.654 ns (slow), +0.645 ns (fast) by the flow's own tree and repair; sign-off mode `scan_enable` | 2.0's wires; hold +1.654 ns (slow), +0.645 ns (fast); sign-off mode `scan_enable` | `make scan-enable-tree`, [review E2](doc/design_review.rst) |
+| static IR drop at the workload power, VDD and VSS | at most 1.6% (2% at 1.25 times) | VDD 1.04% (12.5 mV), VSS 0.96% (11.5 mV) at 122.5 mW | the same | VDD 1.04% (12.5 mV), VSS 0.96% (11.5 mV) at 122.5 mW, with the split links | VDD 1.03% (12.4 mV), VSS 0.88% (10.5 mV) at 101.7 mW, links split | VDD 1.12% (13.5 mV), VSS 0.95% (11.4 mV) at 110.5 mW | sign-off ir, over a fuse pass while a frame streams out |
+| idle standard-cell power against full load | at most 15% | 10.0% | 10.0% | 10.0% | 13.4%, in whole rounds of eight shots ([run 23](runs/23-shingle8-idle-power.rst)) | 13.3% at 8.0 ns, in whole rounds (3.07 of 23.00 mW) | `make power-idle` |
+| worst slack of every clock group and port group, every mode and corner | met | not read | not read | not read | met; west bus +5.047 ns, east outputs +6.042 ns ([run 25](runs/25-shingle8-125-timing.rst)) | met; macro reads +0.349 ns, rst_n in the test modes +1.462 ns, west bus +3.698 ns, east outputs +4.694 ns | `make g125-g3-groups`, `make g125-groups`, [review G3](doc/design_review.rst) |
+| flops behind clock gates | at least 95% | 97.2% | 97.2% | 97.2% | 96.8% | 96.8% | `make gate-share` |
+| root clock gate enables | at least 10% of the period in hand | 71.6% (6.225 ns, func) | 71.6% | 71.6% | 73.2% (6.362 ns, func) | 71.1% (5.688 ns, func) | `make clock-gates` |
+| spare-cell group from every flop | at most 150 um | 128.1 um | 128.1 um as placed; 207.3 um from a whole group, 105 of 111 groups whole | as 1.1 | 126.8 um | 126.8 um | `make spare-distance`, `make eco1-spare-coverage` |
+| decap and filler in free row space | all | no empty site | no empty site | no empty site | no empty site | no empty site | `make fill-coverage` |
+| eight scan chains balanced | within 5% | 504 to 505 flops (0.2%) | the same chains | the same chains | 451 to 452 flops (0.22%) | 451 to 452 flops (0.22%) | `make check_scan` |
+| scan shift through every chain, final netlist | passes | passes | passes | passes | passes | passes | `make scan-shift` |
+| BIST on every macro, final netlist | passes | passes, and finds injected faults | the same | the same | passes on ten macros, fail map of ten bits names the injected faults | passes on ten macros with the bench's clock at 8.0 ns, fail map names the injected faults | `make bist-netlist` |
+| no control output unknown after reset, final netlist | passes | passes | passes | passes | passes | passes | `make reset-x` |
+| east outputs change only at out_clk edges, through every reset | passes | passes in every bench run | the same | the same | passes in every bench run | passes in every bench run | bench, [review C2](doc/design_review.rst) |
+| antenna, LVS | clean | clean | clean | clean | clean | clean | sign-off antenna, lvs |
+| DRC with pads, seal ring and fill | clean | no counted marker | no counted marker | no counted marker | no counted marker | no counted marker | sign-off drc |
+| kit's extra DRC rules | clean | not run | not met: 37 markers in 5 classes, all in 1.0's fill or frozen TopMetal, listed | clean: 863 rules, no marker; the 37 markers of 1.1 mended at their causes | clean: 863 rules, no marker | clean: 863 rules, no marker | [run 17](runs/17-extra-drc-rules.rst), sign-off drc of `shingle-eco2` |
+| fill density | within every window | passes | passes | passes; least Metal2 window 28.3% | passes; every layer on one grid, 0 fill shapes too close | passes; 2.0's fill | sign-off drc |
+| metal-only change | no cell added, removed, moved or resized; the layers that the release keeps are unchanged | n/a | 0, 0, 0, 0; 53 nets rerouted; only Metal2 to Metal5 and Via1 to Via4 differ | 0, 0, 0, 0; only TopMetal1, TopMetal2, TopVia2 and the fill of Metal2, Metal3 and Metal5 differ from 1.1 | n/a | n/a; 2.0's layout | sign-off frozen and goals, `make eco1-gds-xor`, `make eco2-gds-xor` |
+| global routing | no overflow | 0 edges, and 0 with 0.10 more held back | incremental | unchanged | 0 edges, Metal5 holding 10% back | 2.0's layout | [run 08](runs/08-global-route-overflow.rst) |
+| cells after synthesis | at most 40,000 (twice the planned 20,000) | 20,033 | 20,042 (patched RTL) | 20,042 (patched RTL) | 15,838 (ceiling 34,000, twice the planned 17,000) | 15,838 (2.0's netlist) | sign-off size |
+| die area, frozen at RTL freeze | at most 7,774,496 um2 | 2692 x 2888 um (7,774,496 um2) | the same | the same | 2592 x 2888 um (7,485,696 um2), its own locked limit; fixed at its first floorplan | 2.0's die, 7,485,696 um2 | sign-off goals |
+| core utilization | 54% at the floorplan | 54.0% of the frozen core (56.7% routed) | the same | the same | 53.9% of its core at the floorplan (57% routed) | 2.0's | floorplan stage of run 13, [run 07](runs/07-frozen-outline.rst) |
+| RTL against the final netlist | every register | 4,027 of 4,027 proved | 4,027 of 4,027 proved against the patched RTL | 4,027 of 4,027 proved against the patched RTL | 3,602 of 3,602 proved against the patched RTL | 3,602 of 3,602 proved against the patched RTL | sign-off rtl |
+| coverage, lines and branches | at least 90% | 99.4%, 99.1% | 99.4%, 99.1% | 99.4%, 99.1% | 99.4%, 99.1% | 99.4%, 99.1% | sign-off coverage |
+| mutants caught, all and control | 85%, 70% | 90%, 100% | 90%, 100% | 90%, 100% | 90%, 95%; the new survivor proved harmless (`make g8-mutant-proofs`) | 90%, 95%; the same survivors, proved harmless (`make g125-mutant-proofs`) | sign-off mutants, [run 11](runs/11-surviving-mutants.rst) |
+| east outputs timed against out_clk from the hand-off Liberty | every corner, within the read-back's 20 ps | no arc | no arc | arcs from out_clk, 17 ps at most from the flat run | arcs from out_clk, 12 ps at most from the flat run | arcs from out_clk, 12 ps at most from the flat run | `make eco2-readback`, `make g8-readback`, [review E4](doc/design_review.rst) |
+| an SDC in the views for every sign-off mode | every mode | four, as its sign-off | four of five (no `scan_enable`) | five | five | five, the grade's own | `make eco2-handoff`, `make g8-handoff`, [review E5](doc/design_review.rst) |
+| flat worst slack of the hand-off netlist and SPEF against the layout flow | within 20 ps, func and scan_enable, every corner | not read | not read | not read | 2 ps at most | 2 ps at most, against the flow's timing of the layout at 125 MHz | `make g8-readback` |
+| hand-off LEF against the GDS, outline and pin labels | agree | not read | not read | not read | 2592 x 2888 um, 59 pins agree | 2592 x 2888 um, 59 pins agree | `make g8-readback` |
+| one pad order on every die, for one package | same pads, sides and order | n/a | n/a | n/a | 75 pads agree with `shingle`'s | 2.0's die; the check holds all three dies | `make package-check`, [review F3](doc/design_review.rst) |
 
 ## Releases
 
@@ -99,16 +120,26 @@ column of 2.0 below gives the figures of run 24.
 | 1.1 | 93833b5 | 390b93f | [16](runs/16-release-1.1-eco.rst), [17](runs/17-extra-drc-rules.rst), [18](runs/18-release-1.1-closing.rst) | metal ECO of 1.0: RANK limited to (GROUPS - 1) / 2, INFO revision 2, scan_en delayed through spare gates |
 | 1.2 | 86b956c | 732cf6f | [19](runs/19-release-1.2-cleanup.rst), [20](runs/20-release-1.2-closing.rst) | metal clean-up of 1.1: pad links split below the slot width, Metal2, Metal3 and Metal5 filled again on one grid, out_clk in the Liberty view, all five SDCs |
 | 2.0 | 821088a | 38bdce4 | [21](runs/21-shingle8-synthesis-floorplan.rst) to [24](runs/24-release-2.0-closing.rst) | the derivative `shingle8` at GROUPS = 8, release 1.1's function on its own die of 2592 x 2888 um, views as 1.2's |
+| 2.1 | 4521a3d (first pass); the closing pass is open | open | [25](runs/25-shingle8-125-timing.rst), [26](runs/26-shingle8-125-first-pass.rst) | the speed grade `shingle8_125`: 2.0's die, netlist and GDS at a 125 MHz core clock and a bus of up to 62.5 MHz, with its own SDCs and views |
 
-Take release 1.2 for ten groups and release 2.0 for eight. Each release was
-signed off by `make signoff` on a clean clone of its design commit and by
-`signoff run ... --release` (runs 15, 18, 20 and 24). Every release stays
+Take release 1.2 for ten groups, release 2.0 for eight groups on a bus of
+up to 57.5 MHz, and release 2.1 for eight groups on a bus of up to
+62.5 MHz (integration notes, The 125 MHz speed grade, Which part to take).
+Releases 1.0 to 2.0 were each signed off by `make signoff` on a clean clone
+of their design commit and by `signoff run ... --release` (runs 15, 18, 20
+and 24); release 2.1 has its first full pass and release run (run 26), and
+its closing `make signoff` is open. Every release stays
 buildable: the RTL and constraints of 1.0 are as they were, the flow scripts
 keep their behaviour by default, and `make release1-rebuilt`,
 `make release11-rebuilt`, `make release12-rebuilt` and
 `make release20-rebuilt` hold the rebuilt netlist, DEF and GDS content to
 the digests in `eco/release-1.0.sha256`, `eco/release-1.1.sha256`,
-`eco/release-1.2.sha256` and `eco/release-2.0.sha256`. Release 2.0 is
+`eco/release-1.2.sha256` and `eco/release-2.0.sha256`, and
+`make release21-rebuilt` holds release 2.1 to `eco/release-2.1.sha256`,
+whose content is release 2.0's. Release 2.1 is signed off by
+`signoff/shingle8_125.toml` on `build/g8/`'s files, with its constraints in
+`constraints/shingle8_125/`, its bench copy in `build/g8_125/src` and every
+result of its own in `build/g8_125/`. Release 2.0 is
 built by `make g8-handoff` into `build/g8/`: the patched copy of the RTL
 (release 1.1's RANK patch and `shingle8/groups.patch`), the layout with
 `shingle8/settings.tcl`, the GDS and the hand-off views, signed off by
@@ -120,20 +151,23 @@ into `build/eco2/`: the clean-up stage `flow/eco2.tcl`, the merged GDS, the
 refill `scripts/gds_refill.py` and the hand-off views, signed off by
 `signoff/shingle_eco2.toml` with the kit's extra rules counted. Software
 tells 1.0 from the later parts by INFO (0x010A on 1.0, 0x020A on 1.1 and
-1.2, 0x0208 on 2.0) or by writing RANK with 15, which reads back 9 on 1.0,
-4 on 1.1 and 1.2 and 3 on 2.0; 1.1 and 1.2 differ only in metal that
-software cannot see.
+1.2, 0x0208 on 2.0 and 2.1) or by writing RANK with 15, which reads back 9
+on 1.0, 4 on 1.1 and 1.2 and 3 on 2.0 and 2.1; 1.1 and 1.2 differ only in
+metal that software cannot see, and 2.0 and 2.1 are the same silicon, told
+apart by the part marking alone.
 
 The hand-off views of each release are the GDS, LEF, Liberty at the slow,
 typical and fast corners, the final netlist, SPEF for each corner and one
 SDC for each mode, built into `build/handoff/` (1.0), `build/eco1/handoff/`
-(1.1), `build/eco2/handoff/` (1.2) and `build/g8/handoff/` (2.0). Only the
-Liberty views of 1.2 and 2.0 carry out_clk, and only their views carry
-`scan_enable.sdc`; `make eco2-readback` and `make g8-readback` read them
-back. The hand-off reports are the sign-off excerpts in
+(1.1), `build/eco2/handoff/` (1.2), `build/g8/handoff/` (2.0) and
+`build/g8_125/handoff/` (2.1, 2.0's layout views with the grade's SDCs and
+Liberty). Only the Liberty views of 1.2, 2.0 and 2.1 carry out_clk, and
+only their views carry `scan_enable.sdc`; `make eco2-readback`,
+`make g8-readback` and `make g125-readback` read them back. The hand-off reports are the sign-off excerpts in
 `runs/signoff/` (DRC, LVS, power and IR of both rails), the IR maps
 `doc/ir_vdd.png` and `doc/ir_vss.png` (`doc/shingle8_ir_vdd.png` and
-`doc/shingle8_ir_vss.png` for 2.0), and the netlist simulations of
+`doc/shingle8_ir_vss.png` for 2.0, `doc/shingle8_125_ir_vdd.png` and
+`doc/shingle8_125_ir_vss.png` for 2.1), and the netlist simulations of
 [run 14](runs/14-netlist-simulations.rst) and of runs 18 and 20. Chip
 integration and the board designer start from
 [doc/integration.rst](doc/integration.rst).
@@ -160,12 +194,32 @@ plan and package checks in CI. `make signoff` on a clean clone of commit
 compared and their digests held, in 147 minutes, and the release run of
 2.0 gave SIGNOFF PASS (run 24).
 
+Release 2.1, the speed grade `shingle8_125`: its five SDC files with every
+period in one file, its configuration on release 2.0's files, its bench
+copy with the event clock at 16.0 ns and a workload run at 57.5 MHz, the
+timing of 2.0's layout at 125 MHz by clock and port group and the decision
+to keep that layout (run 25), its first full sign-off with the extra rules
+and its figures recorded, its own checks at 125 MHz, its hand-off views and
+their read-back, the package check of all three dies, its release run
+(run 26), and its bench and early check in CI.
+Open: the closing `make signoff` of all five configurations on a clean
+clone, started at the start of a session, and 2.1's records commit.
+
 RTL freeze was declared at commit edbdacd and its outline, a core of
 1971.36 x 1954.26 um in a die of 2692 x 2888 um, is fixed in the floorplan
 settings. Since release 1.0 the RTL is in the lock, and changes to it come
 only as ECO patches.
 
 Open and known:
+- Release 2.1's closing `make signoff` of all five configurations has not
+  run; its first full pass and release run did (run 26), and no design file
+  is to change before it.
+- At 125 MHz the leaf clock gates' enables have 0.725 ns in hand in func
+  mode (9.1% of the period, `u_core/u_peak_engine`); the own check holds
+  the root gates to 10% of the period (71.1% on 2.1), and the leaves' setup
+  is in the sign-off slack (run 26).
+- INFO reads 0x0208 on releases 2.0 and 2.1, so software cannot tell the
+  two grades apart; the part marking does (integration notes).
 - Release 2.0's idle standard-cell power is 13.4% of full load against
   `shingle`'s 10.0%, within the 15% limit. The rise is in the clock trunk
   ahead of the gates, which drives about the same wire with twice as many
@@ -228,7 +282,8 @@ Open and known:
 
 ## Building and testing
 
-The test command is `make ci` (run by `.ci/run`, about 20 minutes). It runs
+The test command is `make ci` (run by `.ci/run`, about 20 minutes: 20 min 23 s
+on a clean clone of commit 22a694f with a sign-off run beside it). It runs
 the sign-off command's lock, design, bench, coverage and mutants checks on
 release 1.0 and, with the patch applied to a copy, on release 1.1, the unit
 benches, the register file's unit bench patched for release 1.1 on the
@@ -239,27 +294,35 @@ layout, the floorplan plan check, the scan chain check and the scan shift
 simulation. Beside them it runs the same function checks on `shingle8`,
 its register file bench, its flow through global placement, the
 equivalence check of its placed netlist, its early sign-off run, its plan
-check on the fixed outline and its netlist benches. Last, `make
-package-check` holds both placed layouts to one pad order and sees it fail
-on a case with two pads swapped.
+check on the fixed outline, its netlist benches and the early sign-off run
+of the speed grade `shingle8_125` on that placed layout; and beside both,
+the speed grade's function checks (its bench of twelve runs, coverage and
+mutants) and the group slack table's failing cases. Last, `make
+package-check` holds the placed layouts of all three dies to one pad order
+and sees it fail on a case with two pads swapped on either derivative die.
 
 `make signoff` rebuilds everything from committed files: synthesis, the
 layout flow through routing, filler and the ECO stage, the GDS and the
 hand-off views of release 1.0 and its digests, the release 1.1 ECO with its
 GDS, views and digests, the release 1.2 clean-up with its GDS and views,
-and release 2.0 with its GDS, views and digests. It then runs the sign-off
-command on the four configurations, those of 1.2 and 2.0 beside the other
-two because the kit's extra rules make them the longest, and the project's
-own checks on each, the read-back of 2.0's views and the package check on
-both routed layouts (147 minutes on 15 cores, run 24). `make g8-signoff`
+release 2.0 with its GDS, views and digests, and release 2.1's views and
+digests. It then runs the sign-off command on the five configurations,
+those of 1.2, 2.0 and 2.1 beside the other two because the kit's extra
+rules make them the longest, and the project's own checks on each, the
+read-back of 2.0's and 2.1's views, 2.1's table of every clock and port
+group, and the package check on the routed layouts (147 minutes for four
+configurations on 15 cores, run 24; five not yet run). `make g8-signoff`
 builds and signs off the derivative alone, and `make g8-signoff-run` runs
-its sign-off on a built layout.
+its sign-off on a built layout; `make g125-signoff-run` and
+`make g125-scripts` do the same for the speed grade on 2.0's layout, and
+`make g125-g3-timing g125-g3-groups` give run 25's table.
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make eco1` and
 `make eco2` build release 1.1 or 1.2 alone from a built predecessor.
 `make handoff`, `make ir-maps`, `make handoff-readback`, `make pad-drive`
 and `make signoff-excerpts` give 1.0's hand-off views and reports,
 `make eco2-readback` and `make g8-readback` read the views of 1.2 and 2.0
-back, `make g8-ir-maps` draws 2.0's IR maps, `make clock-tree-power` breaks
+back, `make g8-ir-maps` and `make g125-ir-maps` draw the IR maps of 2.0
+and 2.1, `make clock-tree-power` breaks
 idle power down by part of the clock network after `make power-idle`, and
 `make package-table` writes the bond pad table of both dies. `make all` stops at placement.
 Build results go to `build/`, which may be a link to a cache folder.
@@ -280,10 +343,11 @@ Tools the project needs on the machine:
 | `rtl/` | SystemVerilog, one module per file; `shingle.sv` is the chip top |
 | `tb/`, `model/` | top-level testbench and its reference model |
 | `tests/` | unit benches, scan and netlist benches, formal mutant proofs, and written test inputs in `tests/cases/` |
-| `constraints/` | one SDC per mode: func, shift, capture, bist, and scan_enable for scan_en itself |
+| `constraints/` | one SDC per mode: func, shift, capture, bist, and scan_enable for scan_en itself; `constraints/shingle8_125/` holds the speed grade's five, with its periods in `periods.sdc` |
 | `flow/` | layout scripts by stage, in OpenROAD's commands, the release 1.1 ECO and 1.2 clean-up stages, and the GDS and own-check make includes |
-| `eco/` | releases 1.1 and 1.2: the RTL, model and bench patches, the design description, make rules and the digests of releases 1.0, 1.1, 1.2 and 2.0 |
+| `eco/` | releases 1.1 and 1.2: the RTL, model and bench patches, the design description, make rules and the digests of releases 1.0, 1.1, 1.2, 2.0 and 2.1 |
 | `shingle8/` | the derivative: its GROUPS patch, bench and proof patches, design description, layout settings, plan figures and make rules |
+| `shingle8_125/` | the speed grade: its bench and netlist bench clock patches, design description, settings for its timing and views, and make rules |
 | `scripts/` | own checks, hand-off reports and GDS assembly |
 | `tools/` | everything that names the team tools |
 | `signoff/` | sign-off configuration, locked limits and pending items |
