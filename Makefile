@@ -81,16 +81,24 @@ early: $(PNR_DIR)/7_detail_place.def
 # held to its digests, release 2.0, the derivative shingle8, is built to its
 # hand-off views and held to its digests, and release 2.1, its speed grade
 # shingle8_125 on the same layout, gets its own views and is held to the
-# same digests. Release 1.2's, 2.0's and 2.1's runs, which count the kit's
-# extra rules on one thread for most of their time, go beside the other
-# releases' runs.
+# same digests. Release 1.2's, 2.0's and 2.1's runs count the kit's extra
+# rules on one thread for most of their time. At most three sign-off runs
+# go at once, since four side by side outgrew the machine's 47 GB and one
+# was killed for memory: 1.2's run and then 2.1's in one lane, 1.0's and
+# then 1.1's in the second, and 2.0's in the third.
 SIGNOFF_OUT ?= build/signoff/shingle
 
 signoff: export SYNTH_THREADS = 8
 signoff:
 	scripts/run_checks.sh route gds handoff release1-rebuilt eco1 release11-rebuilt eco2 release12-rebuilt \
 	  g8-handoff release20-rebuilt g125-handoff release21-rebuilt
-	$(MAKE) --no-print-directory -j 4 signoff-release12 signoff-releases signoff-release20 signoff-release21
+	$(MAKE) --no-print-directory -j 3 signoff-release12-21 signoff-releases signoff-release20
+
+signoff-release12-21:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-release12 || status=1; \
+	$(MAKE) --no-print-directory signoff-release21 || status=1; \
+	exit $$status
 
 signoff-release12: export CHECKS_DIR = build/checks/release12
 signoff-release12:
@@ -106,7 +114,7 @@ signoff-release20:
 	scripts/run_checks.sh g8-signoff-run g8-scripts g8-readback package-check-final
 
 signoff-release21: export CHECKS_DIR = build/checks/release21
-signoff-release21: export G125_SIGNOFF_CORES = 3
+signoff-release21: export G125_SIGNOFF_CORES = 6
 signoff-release21:
 	scripts/run_checks.sh g125-signoff-run g125-groups g125-scripts g125-readback
 
@@ -122,4 +130,4 @@ check-scan-final: $(PNR_DIR)/final.def
 scan-shift-final: $(PNR_DIR)/final.v
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$<
 
-.PHONY: all ci ci-releases ci-derivative ci-grade eco1-function signoff signoff-release12 signoff-releases signoff-release20 signoff-release21 signoff-run check-scan-final scan-shift-final signoff-function flow-ci early-placed early check-scan-placed
+.PHONY: all ci ci-releases ci-derivative ci-grade eco1-function signoff signoff-release12 signoff-release12-21 signoff-releases signoff-release20 signoff-release21 signoff-run check-scan-final scan-shift-final signoff-function flow-ci early-placed early check-scan-placed

@@ -306,11 +306,11 @@ layout flow through routing, filler and the ECO stage, the GDS and the
 hand-off views of release 1.0 and its digests, the release 1.1 ECO with its
 GDS, views and digests, the release 1.2 clean-up with its GDS and views,
 release 2.0 with its GDS, views and digests, and release 2.1's views and
-digests. It then runs the sign-off command on the five configurations,
-those of 1.2, 2.0 and 2.1 beside the other two because the kit's extra
-rules make them the longest, and the project's own checks on each, the
+digests. It then runs the sign-off command on the five configurations in
+three lanes, at most three runs at once for the machine's memory: 1.2 and
+then 2.1, 1.0 and then 1.1, and 2.0. The project's own checks on each, the
 read-back of 2.0's and 2.1's views, 2.1's table of every clock and port
-group, and the package check on the routed layouts (147 minutes for four
+group, and the package check on the routed layouts follow (147 minutes for four
 configurations on 15 cores, run 24; five not yet run). `make g8-signoff`
 builds and signs off the derivative alone, and `make g8-signoff-run` runs
 its sign-off on a built layout; `make g125-signoff-run` and
