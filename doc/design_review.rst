@@ -334,8 +334,8 @@ Speed grade plan review
 
 The review of the speed grade's plan and its locked limits raised four cases
 (Shingle-LHF specification, Speed grade shingle8_125). The status is that
-of the grade's first full pass (runs 25 and 26); the closing ``make
-signoff`` of all five configurations is still to run.
+of the grade's first full pass (runs 25 and 26) and of the closing ``make
+signoff`` of all five configurations on a clean clone (run 27).
 
 .. list-table::
    :header-rows: 1
@@ -358,7 +358,7 @@ signoff`` of all five configurations is still to run.
      - minor
      - The grade has its own SDC for each of the five modes in ``constraints/shingle8_125/``, every period in one file, and every crossing and rst_n bound at 8.0 ns. The released SDCs stay unchanged.
      - sign-off sdc of ``shingle8_125`` in all five modes; the releases' digests held
-     - passes: sdc 54 of 54 items, every set_max_delay at 8.0 ns (runs 25, 26); releases 1.0 to 2.0 held to their digests awaits the closing ``make signoff``; 2.0's digests hold in the working build
+     - closed: sdc 54 of 54 items, every set_max_delay at 8.0 ns (runs 25 to 27); the closing ``make signoff`` rebuilt releases 1.0 to 2.1 equal to their digests and gave SIGNOFF PASS for all five configurations with their records compared (run 27)
    * - G3
      - ev_clk, out_div_clk and the port paths lose 1.349 ns at 16.0 ns, not 0.674 ns, so a path at +1.2 ns in release 2.0 would fail; the records gave one worst path per mode, so none could be ruled out.
      - minor
@@ -370,4 +370,4 @@ signoff`` of all five configurations is still to run.
      - minor
      - The bench copy's clock patch lets a run set the event period, and the grade's bench adds a workload run at 17.391 ns under the 8.0 ns core.
      - ``+test=workload +event_period_ns=17.391`` in the bench of ``shingle8_125``
-     - passes: 115.002 M events/s with no lost event, fuse pass 519 cycles; the goal reads the 62.5 MHz run, 125.000 M events/s (run 26)
+     - closed: 115.002 M events/s with no lost event, fuse pass 519 cycles; the goal reads the 62.5 MHz run, 125.000 M events/s (run 26, and the same in run 27)

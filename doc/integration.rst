@@ -869,7 +869,8 @@ The 125 MHz speed grade, shingle8_125
 clock and an event bus of up to 62.5 MHz, released as 2.1. It is the same
 silicon as release 2.0: the same netlist, layout and GDS, signed off at the
 higher clock (run record Speed grade shingle8_125, release 2.0's layout at
-125 MHz). Its figures come from its first full sign-off pass (run 26).
+125 MHz). Its figures come from its first full sign-off pass (run 26),
+and its closing pass gave the same (run 27).
 
 Which part to take
 ------------------
@@ -1068,9 +1069,10 @@ read-back. Release 2.0, ``shingle8``, was signed off by ``make signoff`` of
 all four configurations on a clean checkout of commit 821088a and by its
 release run (run 24), whose figures the section The eight-group part gives.
 Release 2.1, the speed grade ``shingle8_125`` on 2.0's layout, passed its
-first full sign-off with the kit's extra rules counted and its release run
-(run 26), whose figures the section The 125 MHz speed grade gives; its
-closing ``make signoff`` of all five configurations is still to run.
+first full sign-off with the kit's extra rules counted (run 26), whose
+figures the section The 125 MHz speed grade gives, and was signed off by
+``make signoff`` of all five configurations on a clean checkout of commit
+b3a8968 and by its release run on that build (run 27).
 
 These items are known and stay open:
 

@@ -1640,7 +1640,7 @@ Release 2.1
 -----------
 
 The grade is released as 2.1 on release 2.0's layout. Its first full pass
-(run 26) gave these figures, all five modes at the slow, typical and fast
+(run 26) gave these figures, and its closing pass (run 27) the same ones, all five modes at the slow, typical and fast
 corners with 5% on-chip variation.
 
 .. list-table::

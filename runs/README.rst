@@ -11,7 +11,8 @@ releases' rows last from the release 1.2 closing pass, run 20,
 from its first full pass, run 26), and it is committed as written. The
 closing pass of release 2.0 (run 24) compared every configuration's rows of
 the time, and all held; the release run of 2.1 (run 26) compared
-``shingle8_125``'s.
+``shingle8_125``'s, and the closing pass of release 2.1 (run 27) compared
+all five configurations' rows.
 Setup and hold are the worst slack at the slow and fast corners in func
 mode unless the record says otherwise.
 
@@ -255,6 +256,15 @@ mode unless the record says otherwise.
    * - 26 shingle8_125 first full pass
      - 4521a3d
      - the speed grade signed off on 2.0's layout with the extra rules counted and its figures recorded, own checks at 125 MHz, views read back, release run
+     - +0.349 (8.0 ns)
+     - 0
+     - +0.070
+     - 2.0's
+     - 0 counted, extra rules too
+     - 2.0's
+   * - 27 release 2.1 closing
+     - b3a8968
+     - ``make signoff`` of all five configurations on a clean clone, the views of 2.0 and 2.1 read back, and the release run of 2.1 on that build
      - +0.349 (8.0 ns)
      - 0
      - +0.070
