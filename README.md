@@ -26,7 +26,7 @@ for eight groups on a bus of up to 62.5 MHz. All three dies fit one package
 
 ## Targets and results
 
-Four releases are signed off. Release 1.0 is the placed and routed design;
+Five releases are signed off. Release 1.0 is the placed and routed design;
 release 1.1 is a metal-only ECO on its routed database that holds RANK at
 the median or below and delays scan_en for hold
 ([run record 16](runs/16-release-1.1-eco.rst)); release 1.2 is a metal
@@ -70,9 +70,15 @@ the macro read paths at +0.349 ns, so the grade keeps 2.0's layout
 and no marker, and recorded its figures; every own check passed at
 125 MHz, its views were built and read back, and
 `signoff run signoff/shingle8_125.toml --release` gave SIGNOFF PASS on the
-working build of commit 4521a3d, equal to 2.0's digests.
-The closing `make signoff` of all five configurations on a clean clone is
-still open. The column of 2.1 below gives the figures of run 26.
+working build of commit 4521a3d, equal to 2.0's digests. `make signoff` on
+a clean clone of commit b3a8968, in an empty environment, rebuilt all five
+configurations equal to their digests and gave SIGNOFF PASS for `shingle`,
+`shingle-eco1`, `shingle-eco2`, `shingle8` and `shingle8_125`, each with
+its record compared, the last three with the kit's extra rules counted and
+no marker, and every own check passed, in 197 minutes;
+`signoff run signoff/shingle8_125.toml --release` on that clean build gave
+SIGNOFF PASS ([run record 27](runs/27-release-2.1-closing.rst)). The
+column of 2.1 below gives the figures of run 27, which equal run 26's.
 
 | target | limit | release 1.0 | release 1.1 | release 1.2 | release 2.0 (shingle8) | release 2.1 (shingle8_125) | run |
 |---|---|---|---|---|---|---|---|
@@ -120,15 +126,16 @@ still open. The column of 2.1 below gives the figures of run 26.
 | 1.1 | 93833b5 | 390b93f | [16](runs/16-release-1.1-eco.rst), [17](runs/17-extra-drc-rules.rst), [18](runs/18-release-1.1-closing.rst) | metal ECO of 1.0: RANK limited to (GROUPS - 1) / 2, INFO revision 2, scan_en delayed through spare gates |
 | 1.2 | 86b956c | 732cf6f | [19](runs/19-release-1.2-cleanup.rst), [20](runs/20-release-1.2-closing.rst) | metal clean-up of 1.1: pad links split below the slot width, Metal2, Metal3 and Metal5 filled again on one grid, out_clk in the Liberty view, all five SDCs |
 | 2.0 | 821088a | 38bdce4 | [21](runs/21-shingle8-synthesis-floorplan.rst) to [24](runs/24-release-2.0-closing.rst) | the derivative `shingle8` at GROUPS = 8, release 1.1's function on its own die of 2592 x 2888 um, views as 1.2's |
-| 2.1 | 4521a3d (first pass); the closing pass is open | open | [25](runs/25-shingle8-125-timing.rst), [26](runs/26-shingle8-125-first-pass.rst) | the speed grade `shingle8_125`: 2.0's die, netlist and GDS at a 125 MHz core clock and a bus of up to 62.5 MHz, with its own SDCs and views |
+| 2.1 | b3a8968 | 1327312 | [25](runs/25-shingle8-125-timing.rst) to [27](runs/27-release-2.1-closing.rst) | the speed grade `shingle8_125`: 2.0's die, netlist and GDS at a 125 MHz core clock and a bus of up to 62.5 MHz, with its own SDCs and views |
 
 Take release 1.2 for ten groups, release 2.0 for eight groups on a bus of
 up to 57.5 MHz, and release 2.1 for eight groups on a bus of up to
 62.5 MHz (integration notes, The 125 MHz speed grade, Which part to take).
-Releases 1.0 to 2.0 were each signed off by `make signoff` on a clean clone
-of their design commit and by `signoff run ... --release` (runs 15, 18, 20
-and 24); release 2.1 has its first full pass and release run (run 26), and
-its closing `make signoff` is open. Every release stays
+Releases 1.0 to 2.1 were each signed off by `make signoff` on a clean clone
+of their design commit and by `signoff run ... --release` (runs 15, 18, 20,
+24 and 27). Release 2.1's design commit b3a8968 changed only the order of
+`make signoff`'s sign-off runs from a10f4e2, the last commit that changed
+what the grade's sign-off reads. Every release stays
 buildable: the RTL and constraints of 1.0 are as they were, the flow scripts
 keep their behaviour by default, and `make release1-rebuilt`,
 `make release11-rebuilt`, `make release12-rebuilt` and
@@ -201,9 +208,10 @@ timing of 2.0's layout at 125 MHz by clock and port group and the decision
 to keep that layout (run 25), its first full sign-off with the extra rules
 and its figures recorded, its own checks at 125 MHz, its hand-off views and
 their read-back, the package check of all three dies, its release run
-(run 26), and its bench and early check in CI.
-Open: the closing `make signoff` of all five configurations on a clean
-clone, started at the start of a session, and 2.1's records commit.
+(run 26), and its bench and early check in CI. `make signoff` on a clean
+clone of commit b3a8968 gave SIGNOFF PASS for all five configurations with
+their records compared and their digests held, in 197 minutes, and the
+release run of 2.1 on that clean build gave SIGNOFF PASS (run 27).
 
 RTL freeze was declared at commit edbdacd and its outline, a core of
 1971.36 x 1954.26 um in a die of 2692 x 2888 um, is fixed in the floorplan
@@ -211,9 +219,12 @@ settings. Since release 1.0 the RTL is in the lock, and changes to it come
 only as ECO patches.
 
 Open and known:
-- Release 2.1's closing `make signoff` of all five configurations has not
-  run; its first full pass and release run did (run 26), and no design file
-  is to change before it.
+- A first closing `make signoff` of all five configurations, on a clean
+  clone of a10f4e2, ran four sign-off runs side by side; the kernel killed
+  release 1.1's run for memory after 105 minutes, and the attempt was
+  stopped. `make signoff` now runs at most three at once, and the pass on
+  b3a8968 passed whole (run 27). That pass started 117 minutes into its
+  session, not at the start, and no design file changed after a10f4e2.
 - At 125 MHz the leaf clock gates' enables have 0.725 ns in hand in func
   mode (9.1% of the period, `u_core/u_peak_engine`); the own check holds
   the root gates to 10% of the period (71.1% on 2.1), and the leaves' setup
@@ -232,8 +243,9 @@ Open and known:
   the pad ring, on the cells' abstracts; the kit's deck on the GDS counts
   none (run 22, on the layout that 2.0 releases).
 - The sign-off command's release bars leave out the kit's extra rules on a
-  design of over 10,000 cells, so the release run of 2.0 did not count
-  them; the closing `make signoff` did, with no marker (run 24).
+  design of over 10,000 cells, so the release runs of 2.0 and 2.1 did not
+  count them; the closing `make signoff` did, with no marker (runs 24
+  and 27).
 - Release 1.2's release run used the working build of its design commit,
   whose 1.2 files equal the clean clone's by digest, and the record rows of
   `shingle-eco2` came from runs of the figure checks on that build before
@@ -310,8 +322,8 @@ digests. It then runs the sign-off command on the five configurations in
 three lanes, at most three runs at once for the machine's memory: 1.2 and
 then 2.1, 1.0 and then 1.1, and 2.0. The project's own checks on each, the
 read-back of 2.0's and 2.1's views, 2.1's table of every clock and port
-group, and the package check on the routed layouts follow (147 minutes for four
-configurations on 15 cores, run 24; five not yet run). `make g8-signoff`
+group, and the package check on the routed layouts follow (197 minutes for
+five configurations on 15 cores, run 27). `make g8-signoff`
 builds and signs off the derivative alone, and `make g8-signoff-run` runs
 its sign-off on a built layout; `make g125-signoff-run` and
 `make g125-scripts` do the same for the speed grade on 2.0's layout, and
