@@ -54,6 +54,18 @@ clock-tree-power:
 	@sed -n '/^idle standard-cell power/,$$p' $(OWN_CHECKS_DIR)/power/clock_tree.log
 	@echo "clock-tree-power REPORT: figures above"
 
+# Idle power of every clock gate and register that hangs off a trunk, by
+# unit, with its share of the trunk, from power-idle's idle activity
+idle-by-unit:
+	@test -f $(OWN_CHECKS_DIR)/power/idle.vcd || { echo "idle-by-unit FAIL: no idle activity, power-idle makes it"; exit 1; }
+	@DEF_FILE=$(POWER_DEF) SPEF_FILE=$(POWER_SPEF) SDC_FILE=$(POWER_SDC) VCD_SCOPE=power_tb/dut \
+	  IDLE_VCD=$(OWN_CHECKS_DIR)/power/idle.vcd $(OPENROAD) -no_splash -exit scripts/idle_by_unit.tcl \
+	  > $(OWN_CHECKS_DIR)/power/idle_by_unit.log 2>&1; \
+	status=$$?; \
+	grep -q "^idle-by-unit REPORT" $(OWN_CHECKS_DIR)/power/idle_by_unit.log && [ $$status -eq 0 ] || \
+	  { tail -n 20 $(OWN_CHECKS_DIR)/power/idle_by_unit.log; echo "idle-by-unit FAIL: the report did not finish"; exit 1; }
+	@sed -n '/^trunk tree cells/,$$p' $(OWN_CHECKS_DIR)/power/idle_by_unit.log
+
 # Flops behind clock gates in the latest netlist
 gate-share:
 	@test -f "$(GATE_NETLIST)" || { echo "gate-share FAIL: no netlist $(GATE_NETLIST)"; exit 1; }
@@ -115,4 +127,4 @@ mutant-proofs:
 	@bash tests/formal/prove.sh $(OWN_CHECKS_DIR)/formal && echo "mutant-proofs PASS" || \
 	  { echo "mutant-proofs FAIL"; exit 1; }
 
-.PHONY: signoff-scripts power-idle clock-tree-power gate-share spare-distance fill-coverage clock-gates mutant-proofs
+.PHONY: signoff-scripts power-idle clock-tree-power idle-by-unit gate-share spare-distance fill-coverage clock-gates mutant-proofs

@@ -271,3 +271,12 @@ mode unless the record says otherwise.
      - 2.0's
      - 0 counted, extra rules too
      - 2.0's
+   * - 28 shingle8_rev3 idle power by unit
+     - b3a8968
+     - release 2.0's final layout (run 27's rebuild) split by unit: every gate and register on a clock's trunk with its idle power and its share of the trunk; the revision's gating decided from it
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2.0's
