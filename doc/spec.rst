@@ -1677,3 +1677,198 @@ corners with 5% on-chip variation.
    * - event rate at the bus's highest rate
      - 125.000 M events/s
      - 115.002 M events/s
+
+Low-power revision shingle8_rev3
+================================
+
+``shingle8_rev3`` is revision 3 of the eight-group die, released as 2.2. It
+has release 2.0's function at the ports, its pads, clocks, modes, port
+budgets, register map, die, core, macro placement, pad ring, power grid and
+fill, and it recovers idle power. Release 2.0 keeps a running clock in idle
+on about 220 gates and registers spread over the core, and the trunk that
+reaches them draws most of its 2.83 mW between pixels (run 28). In the
+revision only the logic that must see an asynchronous request keeps its
+clock, and that logic is placed in one group beside the clock's entry, so
+the trunk ahead of the gates is a few buffers long. INFO reads 0x0308
+(revision 3, eight groups), so software tells the revision from releases
+2.0 and 2.1, and RANK still reads back 3 after a write of 15. The 125 MHz
+grade stays on release 2.1.
+
+Source and files
+----------------
+
+The design's source is release 2.0's patched copy with one more patch on the
+RTL and the model, ``shingle8_rev3/low_power.patch``. ``make g8r3-src``
+applies release 1.1's RANK patch, the top's GROUPS = 8 and then this patch
+to a copy in ``build/g8r3/src``, checks that the patch touches the RTL and
+the model alone and that INFO reads revision 3. The bench stays at release
+2.0's content and runs unchanged. Every build of the revision goes to
+``build/g8r3``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - file
+     - holds
+   * - ``shingle8_rev3/low_power.patch``
+     - the revision's RTL and the model's revision number
+   * - ``shingle8_rev3/design.json``
+     - the design description on the revision's copy
+   * - ``signoff/shingle8_rev3.toml``
+     - the sign-off configuration ``shingle8_rev3`` with its locked limits
+   * - ``shingle8_rev3/settings.tcl``
+     - release 2.0's layout settings and the always-on region
+   * - ``shingle8_rev3/shingle8_rev3.mk``
+     - the make targets of the revision's build, sign-off, checks and views, and its CI targets
+   * - ``shingle8_rev3/checks.mk``, ``tests/formal_rev3/``, ``tests/rev3/``
+     - the root gates' proofs and the revision's own tests
+   * - ``eco/release-2.2.sha256``
+     - the netlist, DEF and GDS content of release 2.2
+
+Clock gating
+------------
+
+The revision adds three root gates to the four of release 2.0, so that
+every register behind a gate sits behind a root that is closed in idle.
+Each enable is a register on the free clock, set a cycle ahead of the edge
+it opens, and its request is the whole list of its unit's busy states with
+the inputs that wake the unit. A wake input is a level from the free clock
+or another domain that starts work, and inside the unit it acts only while
+the unit's own enable is high. With the enable low, the unit's next state
+therefore equals its state whatever its inputs do, which is the property the
+root gate proofs check. A unit that counts one-cycle pulses from another
+gated unit also follows that unit's enable a cycle later, so that it is open
+in the cycle after each pulse.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 16 46
+
+   * - root gate
+     - clocks
+     - enable register
+     - request: busy states and wake inputs
+   * - ``u_rx_cg``
+     - ``ev_rx`` core side: read pointer, unpack stage, event outputs, overflow pulse
+     - ``rx_clk_en_q``, 0 on the core reset
+     - FIFO not empty (wake), lost count not yet seen (wake), a transfer held (``hold_first``, ``hold_second``), ``event_valid``, ``drop_idle`` and ``fifo_overflow`` high, and the accept window open
+   * - ``u_seq_cg``
+     - ``shot_seq`` core side, ``fuse_ctrl`` with the pass's RANK and MIN_SEP
+     - ``seq_clk_en_q``, 1 on the datapath reset
+     - RUN (wake), a pixel in progress (state other than IDLE), the stall pulse, the pixel's status flags, the offset pipeline, the shot request, a fuse pass or clear sweep in progress, and ``fuse_ctrl``'s count and delayed addresses until they are back at 0
+   * - ``u_regs_cg``
+     - ``ctrl_regs`` with the SPI handshake's core side and the counters
+     - ``regs_clk_en_q``, 0 on the core reset
+     - a synchronized read or write request not yet served (wake), the BIST start, counter clear and read answer pulses, ``fuse_done``, and the enables of ``u_rx_cg``, ``u_acc_cg``, ``u_seq_cg`` and ``u_readout_cg`` a cycle later
+   * - ``u_acc_cg``, ``u_fuse_cg``, ``u_readout_cg``, ``u_bist_cg``
+     - as in release 2.0
+     - as in release 2.0
+     - as in release 2.0
+
+The sequencer's enable resets to 1 with the datapath, because ``fuse_ctrl``
+leaves every datapath reset (``rst_n``, the soft reset and the end of BIST)
+busy with its clear sweep. The receiver stays open while the accept window
+is open, so that event timing inside the window is release 2.0's. The
+register file follows the readout's enable, so that a soft reset written
+while a frame streams with RUN low cuts the frame within the 9 core cycles
+given under the interface's soft reset. ``fuse_done`` is in the register
+file's own request because the register file registers the pulse before it
+counts it.
+
+BIST's done and refused flags move from the register file to ``mbist``'s
+start logic on the free clock, where the start and its refusal are seen.
+Both set on their event and clear when a start is accepted, and STATUS reads
+them from there. A BIST start refused while the chip is idle therefore sets
+BIST_REFUSED although the register file's gate closes in the next cycle.
+
+In idle (RUN low, no events, no SPI traffic, clocks running) these
+registers keep the free clock: the reset synchronizers, the clock-crossing
+synchronizers (FIFO write pointer, lost count, SPI read and write
+requests), the output clock's delay chain and divider, the seven root
+enables, ``dp_hold_q``, and ``mbist``'s start, request, done, refused and
+fail map registers. That is 54 flops of the core clock and mbist's two leaf
+gates. The ev_clk side of the receiver and the east output domain run on
+their own clocks as before.
+
+Wake-up at the ports
+--------------------
+
+A closed root costs one cycle of wake-up, and the register file's wake-up
+comes before the sequencer's. These counts at the ports move against
+release 2.0, where the root concerned was closed, and every other count
+stays:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - count
+     - release 2.0
+     - release 2.2
+   * - SPI write, edge 32 to its register
+     - 2 to 3 core cycles
+     - 3 to 4 core cycles, within the 6 given
+   * - SPI read, value taken after edge 8
+     - 3 to 4 core cycles
+     - 4 to 5 core cycles
+   * - RUN written to the start of the pixel, its first shot_start and laser_trig
+     - reference
+     - 2 core cycles later
+   * - first event of a transfer taken with the receiver closed, outside the accept window
+     - about 43 to 52 ns
+     - about 52 to 61 ns
+   * - BIST_REFUSED set after a refused start, and BIST_DONE and BIST_REFUSED cleared after an accepted one
+     - reference
+     - 1 core cycle earlier
+
+The read answer is one core cycle later too, so a read's data is ready at
+edge 12 of the frame at the latest and more than three spi_sclk periods of
+the SPI read turnaround remain. Inside the accept window the receiver is
+open, and the event rate, the fuse pass (519 cycles) and the soft reset's
+cut of a frame are release 2.0's. A transfer that becomes ready in the two
+cycles before the first shot may now be accepted rather than dropped, which
+lies inside the window's margin.
+
+Placement and clock tree
+------------------------
+
+The always-on group is placed by query rather than by name: global
+placement takes every register and clock gate whose clock pin is on the net
+of the clk pad and puts it in a region of 180 by 110 um at the top of the
+core, centred under the clk pad (x 1,272 to 1,452 um, y 2,184 to 2,294 um).
+The output clock's delay chain and divider keep their place at the east
+pads, since their registers time the forwarded clock, and so do the core
+and datapath reset synchronizers. From the north edge those two roots would
+root the reset trees of the whole core there, and in a first layout the
+trees' buffers filled the channel above the fused buffers (120 tracks of
+global route overflow, run 29). The tree builder then builds the trunk from
+the clk pad to the group, and each root's tree behind its gate.
+
+Power
+-----
+
+Idle standard-cell power must be at most 8.0% of full load and at most 1.69
+mW, measured as release 2.0 measures it: ``make power-idle`` at the typical
+corner with the flow's parasitics, the power bench in whole rounds of eight
+shots at 115 MHz. The check compares the unrounded share. Workload power at
+sign-off must stay at or below release 2.0's 101.7 mW (the locked goal). At
+least 95% of flops stay behind a gate, and every root enable keeps at least
+10% of the period in hand (``make clock-gates``).
+
+Verification
+------------
+
+The locked bench runs unchanged on the revision. Each new root gate has a
+proof on the RTL, with the gates transparent, that no register behind it
+changes while its enable is low, and each proof has twins with one busy term
+taken out of the enable, or the sequencer's enable reset to 0, that must
+fail (``make g8r3-gate-proofs``, ``tests/formal_rev3``). The register file's
+proof assumes that the pulses it counts come only in the cycle after their
+unit's enable was high, and the receiver's, the sequencer's and the
+accumulation front end's proofs show that of their pulses. ``make
+g8r3-unit-idle-gates`` drives the core over SPI: a BIST start refused in
+idle must set BIST_REFUSED, and RUN cleared 154 cycles into a pixel must let
+the pixel, its fuse pass and its shots finish with exact counters
+afterwards. Release 2.0's proofs of the mutants that no bench catches run on
+the revision's sources too (``make g8r3-mutant-proofs``).
