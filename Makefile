@@ -24,6 +24,8 @@ include eco/eco2.mk
 include shingle8/shingle8.mk
 include shingle8/function.mk
 include shingle8_125/shingle8_125.mk
+include shingle8_rev3/shingle8_rev3.mk
+include shingle8_rev3/checks.mk
 
 SIGNOFF_CORES ?= 4
 CI_DIR        := build/ci
