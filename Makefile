@@ -32,7 +32,8 @@ CI_DIR        := build/ci
 
 # Checks of every landing: shingle's and release 1.1's in this order, beside
 # them the derivative's, whose placed layout the speed grade's early check
-# then reads, and beside both the speed grade's bench
+# then reads, and beside both the speed grade's bench followed by the
+# revision's checks. The package check then reads all four placed dies.
 ci: export SYNTH_THREADS = 4
 ci:
 	$(MAKE) --no-print-directory -j 3 ci-releases ci-derivative ci-grade
@@ -49,7 +50,8 @@ ci-derivative:
 
 ci-grade: export CHECKS_DIR = build/checks/ci-g125
 ci-grade:
-	scripts/run_checks.sh g125-function group-slack-case
+	scripts/run_checks.sh g125-function group-slack-case g8r3-function g8r3-unit-idle-gates g8r3-gate-proofs g8r3-flow-ci \
+	  g8r3-equiv-placed g8r3-early-placed g8r3-check-plan-placed g8r3-netlist-benches
 
 # RTL and testbench
 signoff-function:

@@ -1,6 +1,7 @@
-# One package for shingle, shingle8 and its speed grade shingle8_125: the bond
-# pad table of the two layouts and the check that all three dies share one
-# pad order. The speed grade's die is release 2.0's layout.
+# One package for shingle, shingle8, its speed grade shingle8_125 and its
+# revision shingle8_rev3: the bond pad table of the two first layouts and the
+# check that every die shares one pad order. The speed grade's die is
+# release 2.0's layout.
 
 PACKAGE_PYTHON ?= python3
 PACKAGE_OUT    ?= build/package
@@ -16,25 +17,29 @@ package-table:
 	  --rst $(PACKAGE_TABLE) --tsv $(PACKAGE_OUT)/pad_table.tsv
 
 # The check runs on the placed layouts, and then with two east pads swapped
-# on the second die and then on the third, where it must name exactly those
-# two pads
-PACKAGE_CHECK_DEF  ?= build/pnr/6_global_place.def
-PACKAGE_CHECK_DEF8 ?= build/g8/pnr/6_global_place.def
+# on each die after the first in turn, where it must name exactly those two
+# pads
+PACKAGE_CHECK_DEF    ?= build/pnr/6_global_place.def
+PACKAGE_CHECK_DEF8   ?= build/g8/pnr/6_global_place.def
 PACKAGE_CHECK_DEF125 ?= $(PACKAGE_CHECK_DEF8)
-PACKAGE_CASE       := tests/cases/swapped_pads.def
-PACKAGE_CASE_PADS  := out_valid out_clk
+PACKAGE_CHECK_DEFR3  ?= build/g8r3/pnr/6_global_place.def
+PACKAGE_CASE         := tests/cases/swapped_pads.def
+PACKAGE_CASE_PADS    := out_valid out_clk
 
 package-check:
 	@$(PACKAGE_PYTHON) scripts/pad_table.py --check --def shingle=$(PACKAGE_CHECK_DEF) \
-	  --def shingle8=$(PACKAGE_CHECK_DEF8) --def shingle8_125=$(PACKAGE_CHECK_DEF125) | sed 's/^/  /'; \
+	  --def shingle8=$(PACKAGE_CHECK_DEF8) --def shingle8_125=$(PACKAGE_CHECK_DEF125) \
+	  --def shingle8_rev3=$(PACKAGE_CHECK_DEFR3) | sed 's/^/  /'; \
 	status=$${PIPESTATUS[0]}; \
 	[ $$status -eq 0 ] || \
-	  { echo "package-check FAIL: on $(PACKAGE_CHECK_DEF), $(PACKAGE_CHECK_DEF8) and $(PACKAGE_CHECK_DEF125)"; exit 1; }
-	@for dies in "$(PACKAGE_CASE) $(PACKAGE_CHECK_DEF125)" "$(PACKAGE_CHECK_DEF8) $(PACKAGE_CASE)"; do \
+	  { echo "package-check FAIL: on $(PACKAGE_CHECK_DEF), $(PACKAGE_CHECK_DEF8), $(PACKAGE_CHECK_DEF125) and $(PACKAGE_CHECK_DEFR3)"; exit 1; }
+	@for dies in "$(PACKAGE_CASE) $(PACKAGE_CHECK_DEF125) $(PACKAGE_CHECK_DEFR3)" \
+	    "$(PACKAGE_CHECK_DEF8) $(PACKAGE_CASE) $(PACKAGE_CHECK_DEFR3)" \
+	    "$(PACKAGE_CHECK_DEF8) $(PACKAGE_CHECK_DEF125) $(PACKAGE_CASE)"; do \
 	  set -- $$dies; \
-	  echo "  swapped case with shingle8=$$1 and shingle8_125=$$2:"; \
+	  echo "  swapped case with shingle8=$$1, shingle8_125=$$2 and shingle8_rev3=$$3:"; \
 	  output=$$($(PACKAGE_PYTHON) scripts/pad_table.py --check \
-	    --def shingle=$(PACKAGE_CHECK_DEF) --def shingle8=$$1 --def shingle8_125=$$2); \
+	    --def shingle=$(PACKAGE_CHECK_DEF) --def shingle8=$$1 --def shingle8_125=$$2 --def shingle8_rev3=$$3); \
 	  status=$$?; \
 	  echo "$$output" | sed 's/^/    /'; \
 	  [ $$status -ne 0 ] || { echo "package-check FAIL: the swapped case passes"; exit 1; }; \
@@ -45,12 +50,12 @@ package-check:
 	  [ $$failures -eq $(words $(PACKAGE_CASE_PADS)) ] || \
 	    { echo "package-check FAIL: the swapped case fails for more than the swap"; exit 1; }; \
 	done
-	@echo "package-check PASS: one pad order on all three dies, and the swap of $(firstword $(PACKAGE_CASE_PADS)) and $(lastword $(PACKAGE_CASE_PADS)) is found on the second die and on the third"
+	@echo "package-check PASS: one pad order on all four dies, and the swap of $(firstword $(PACKAGE_CASE_PADS)) and $(lastword $(PACKAGE_CASE_PADS)) is found on the second, third and fourth die"
 
 # The same check on the routed layouts
 package-check-final:
 	@$(MAKE) --no-print-directory package-check PACKAGE_CHECK_DEF=build/pnr/final.def PACKAGE_CHECK_DEF8=build/g8/pnr/final.def \
-	  PACKAGE_CHECK_DEF125=build/g8/pnr/final.def
+	  PACKAGE_CHECK_DEF125=build/g8/pnr/final.def PACKAGE_CHECK_DEFR3=build/g8r3/pnr/final.def
 
 # The swapped case, made again from the derivative's placed layout
 PACKAGE_CASE_SOURCE ?= build/g8/pnr/6_global_place.def

@@ -239,10 +239,37 @@ foreach pad [$block getInsts] {
 set event_registers [lsort -unique $event_registers]
 set output_registers [lsort -unique $output_registers]
 
+# Always-on group: the registers and clock gates on the core clock's own
+# net, which keep a running clock in idle. They go beside the clock's entry
+# so that the trunk ahead of the gates stays short. The output clock's
+# divider keeps its place near the east pads, since its registers time the
+# forwarded clock.
+set always_on {}
+if {$ALWAYS_ON_REGION ne {}} {
+  set clock_net ""
+  foreach pad [$block getInsts] {
+    if {![[$pad getMaster] isPad]} continue
+    set bond_pin [$pad findITerm pad]
+    if {$bond_pin eq "NULL" || [$bond_pin getNet] eq "NULL"} continue
+    if {[[$bond_pin getNet] getName] eq $ALWAYS_ON_CLOCK} {
+      set clock_net [[$pad findITerm p2c] getNet]
+    }
+  }
+  if {$clock_net eq ""} {
+    error "no pad for the always-on clock $ALWAYS_ON_CLOCK"
+  }
+  foreach pin [$clock_net getITerms] {
+    set inst [$pin getInst]
+    if {![$pin isInputSignal] || [[$pin getMTerm] getName] ne "CLK"} continue
+    if {$inst in $pin_registers || [regexp $ALWAYS_ON_EXCLUDE [plain_name $inst]]} continue
+    lappend always_on $inst
+  }
+}
+
 set units {north_west {} north_band {} south_east {}}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isCore] || $inst in $pin_registers || $inst in $comparators} continue
-  if {$inst in $event_registers || $inst in $output_registers} continue
+  if {$inst in $event_registers || $inst in $output_registers || $inst in $always_on} continue
   set name [plain_name $inst]
   if {[regexp {^u_core/u_ev_rx/} $name]} {
     dict lappend units north_west $inst
@@ -264,6 +291,10 @@ guide_region north_west $west_edge $north_bottom $column_edge [$core yMax] [dict
 guide_region north_band $column_edge $north_bottom $east_edge [$core yMax] [dict get $units north_band]
 guide_region south_east [expr {$buffer_right + $halo}] [$core yMin] $east_edge \
   [expr {$buffer_top + $BUFFER_CHANNEL * $dbu - $halo}] [dict get $units south_east]
+if {$always_on ne {}} {
+  lassign $ALWAYS_ON_REGION x0 y0 x1 y1
+  guide_region always_on [expr {$x0 * $dbu}] [expr {$y0 * $dbu}] [expr {$x1 * $dbu}] [expr {$y1 * $dbu}] $always_on
+}
 
 # Timing-driven placement at the slow corner
 set placer_options [list -density $PLACE_DENSITY]

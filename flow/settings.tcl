@@ -112,6 +112,13 @@ set PLACE_DENSITY 0.55
 set GPL_TIMING_DRIVEN 1
 set GPL_ROUTABILITY_DRIVEN 1
 
+# Always-on group beside the clock's entry, in um, when set: the registers
+# and gates on the net of the clock port, other than those whose names match
+# the pattern
+set ALWAYS_ON_REGION {}
+set ALWAYS_ON_CLOCK clk
+set ALWAYS_ON_EXCLUDE {^u_core/(out_|u_out_)}
+
 # Scan chains are stitched by location after global placement, by this script
 set SCAN_STITCH_TCL [file join [file dirname [info script]] scan_stitch.tcl]
 

@@ -16,7 +16,11 @@ foreach lef $ADDITIONAL_LEFS {
 read_def $::env(DEF_FILE)
 read_sdc $::env(SDC_FILE)
 source $PLATFORM_DIR/setRC.tcl
-read_spef $::env(SPEF_FILE)
+if {$::env(SPEF_FILE) ne ""} {
+  read_spef $::env(SPEF_FILE)
+} else {
+  estimate_parasitics -placement
+}
 read_vcd -scope $::env(VCD_SCOPE) $::env(IDLE_VCD)
 
 set block [ord::get_db_block]

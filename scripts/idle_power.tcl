@@ -4,6 +4,15 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
 set limit_pct 15.0
+if {[info exists ::env(IDLE_LIMIT_PCT)] && $::env(IDLE_LIMIT_PCT) ne ""} {
+  set limit_pct $::env(IDLE_LIMIT_PCT)
+}
+
+# A revision may also bound the idle power itself, in mW
+set limit_mw ""
+if {[info exists ::env(IDLE_LIMIT_MW)]} {
+  set limit_mw $::env(IDLE_LIMIT_MW)
+}
 set least_annotated_pct 95.0
 
 # Typical corner, as for the power figures of sign-off
@@ -70,7 +79,11 @@ set ratio_pct [expr {100.0 * $idle_mw / $full_mw}]
 
 puts [format "standard cells: idle %.3f mW, full load %.3f mW" $idle_mw $full_mw]
 set figure [format "idle %.3f mW / full load %.3f mW = %.1f%%, limit %.0f%%" $idle_mw $full_mw $ratio_pct $limit_pct]
-if {$ratio_pct > $limit_pct} {
+if {$limit_mw ne ""} {
+  set figure [format "idle %.3f mW / full load %.3f mW = %.2f%%, limits %.1f%% and %.2f mW" \
+    $idle_mw $full_mw $ratio_pct $limit_pct $limit_mw]
+}
+if {$ratio_pct > $limit_pct || ($limit_mw ne "" && $idle_mw > $limit_mw)} {
   puts "power-idle FAIL: $figure"
   exit 1
 }
