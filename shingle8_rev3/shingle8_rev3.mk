@@ -11,16 +11,15 @@ G8R3_SYNTH   := $(G8R3_DIR)/synth
 
 # Patched copy, made apart from release 2.0's. The revision's patch touches
 # the RTL and the model alone, since the bench stays locked at release 2.0's
-# content, and INFO must read revision 3.
+# content, and INFO must read revision 3. Each make patches a folder of its
+# own, since two CI lanes make the copy at once.
 g8r3-src:
 	@if grep '^+++ ' shingle8_rev3/low_power.patch | grep -v -e '^+++ b/rtl/' -e '^+++ b/model/'; then \
 	  echo "g8r3-src: shingle8_rev3/low_power.patch touches more than the RTL and the model"; exit 1; fi
-	@rm -rf $(G8R3_SRC).new && mkdir -p $(G8R3_SRC).new
-	@cp -r rtl model tb $(G8R3_SRC).new/
-	@for patch in $(G8R3_PATCHES); do patch -s -p1 -d $(G8R3_SRC).new < $$patch || exit 1; done
-	@mkdir -p $(G8R3_SRC)
-	@rsync -rc --delete $(G8R3_SRC).new/ $(G8R3_SRC)/
-	@rm -rf $(G8R3_SRC).new
+	@mkdir -p $(G8R3_DIR) && copy=$$(mktemp -d $(G8R3_DIR)/src.XXXXXX) && \
+	  cp -r rtl model tb $$copy/ && \
+	  for patch in $(G8R3_PATCHES); do patch -s -p1 -d $$copy < $$patch || { rm -rf $$copy; exit 1; }; done && \
+	  mkdir -p $(G8R3_SRC) && rsync -rc --delete $$copy/ $(G8R3_SRC)/ && rm -rf $$copy
 	@grep -q "ADDR_INFO: read_word = {8'd3, 4'd0, GROUPS_CODE};" $(G8R3_SRC)/rtl/ctrl_regs.sv || \
 	  { echo "g8r3-src: INFO does not read revision 3"; exit 1; }
 	@grep -q 'parameter int GROUPS = 8$$' $(G8R3_SRC)/rtl/shingle.sv || { echo "g8r3-src: the top does not set GROUPS = 8"; exit 1; }
@@ -177,7 +176,7 @@ g8r3-netlist-benches: g8r3-netlist-tb
 # its own settings, chain report and sign-off parasitics, and the idle power
 # by unit beside the clock network's parts
 G8R3_SCRIPTS := bist-netlist reset-x power-idle clock-tree-power idle-by-unit gate-share spare-distance fill-coverage \
-  clock-gates check_scan scan-shift g8r3-gate-proofs g8r3-scan-enable-tree g8r3-check-plan-final
+  clock-gates check_scan scan-shift g8r3-gate-proofs g8r3-mutant-proofs g8r3-scan-enable-tree g8r3-check-plan-layout
 
 g8r3-scripts: export CHECKS_DIR = $(G8R3_DIR)/checks
 g8r3-scripts: export OWN_CHECKS_DIR = $(G8R3_OWN)
@@ -198,10 +197,12 @@ g8r3-scripts: export BIST_BUFFER1_MACRO = 9
 g8r3-scripts: g8r3-netlist-tb
 	scripts/run_checks.sh $(G8R3_SCRIPTS)
 
-g8r3-check-plan-final:
-	$(G8R3_PLAN) $(MAKE) --no-print-directory check_plan CHECK_DEF=$(G8R3_PNR)/final.def
+# The plan check reads the placed layout of the final build, before the
+# spare cells, whose flops are outside the chains
+g8r3-check-plan-layout:
+	$(G8R3_PLAN) $(MAKE) --no-print-directory check_plan CHECK_DEF=$(G8R3_PNR)/7_detail_place.def
 
-.PHONY: g8r3-scripts g8r3-check-plan-final
+.PHONY: g8r3-scripts g8r3-check-plan-layout
 
 # The revision alone from committed files: layout, views, its sign-off run,
 # its own checks and the read-back
