@@ -590,3 +590,50 @@ cycles and out_clk periods stay as they are.
 
 INFO reads 0x0208 on ``shingle8`` and on ``shingle8_125`` alike, so software
 cannot tell the grades apart; the part marking does.
+
+Low-power revision shingle8_rev3
+================================
+
+The revision ``shingle8_rev3`` (release 2.2) is the eight-group part with
+its clock gating reworked for idle power. Its pads, clocks, budgets and
+register map are those of ``shingle8``, and everything above holds for it
+but the items below. INFO reads 0x0308 (revision 3, eight groups), so
+software tells it from ``shingle8`` and ``shingle8_125``, which read
+0x0208. RANK still reads back 3 after a write of 15.
+
+In idle the register file, the sequencer and the receiver's core side have
+their clocks stopped, and the first access or event after idle waits one
+core cycle for a clock to start. The counts below move where that happens,
+and every other count stays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - item
+     - ``shingle8_rev3``
+     - ``shingle8``
+   * - INFO
+     - 0x0308
+     - 0x0208
+   * - SPI write, edge 32 to its register
+     - 3 to 4 core cycles, within the 6 given under SPI
+     - 2 to 3 core cycles
+   * - SPI read, value returned
+     - the register's value 4 to 5 core cycles after edge 8
+     - 3 to 4 core cycles after edge 8
+   * - CTRL.RUN written, to the pixel's start and its first shot_start
+     - 2 core cycles later than on ``shingle8``
+     - as given above
+   * - first event of a transfer taken, FIFO empty, outside the accept window
+     - about 52 to 61 ns after the capturing ev_clk edge
+     - about 43 to 52 ns
+   * - STATUS.BIST_REFUSED after a refused start, BIST_DONE and BIST_REFUSED cleared by an accepted one
+     - 1 core cycle earlier than on ``shingle8``
+     - as given above
+
+Inside the accept window the receiver's clock runs, so events are taken as
+on ``shingle8``, and the soft reset still cuts a frame at most 9 core cycles
+after edge 32. A read's data is still ready well before edge 16 of its
+frame. A BIST start refused while the chip is idle sets BIST_REFUSED as on
+``shingle8``.
