@@ -371,3 +371,42 @@ signoff`` of all five configurations on a clean clone (run 27).
      - The bench copy's clock patch lets a run set the event period, and the grade's bench adds a workload run at 17.391 ns under the 8.0 ns core.
      - ``+test=workload +event_period_ns=17.391`` in the bench of ``shingle8_125``
      - closed: 115.002 M events/s with no lost event, fuse pass 519 cycles; the goal reads the 62.5 MHz run, 125.000 M events/s (run 26, and the same in run 27)
+
+The review of the low-power revision's plan raised four cases (Shingle-LHF
+specification, Low-power revision shingle8_rev3). The status is that of the
+revision's first full pass (runs 29 and 30).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 26 21 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - H1
+     - Woken by a non-empty FIFO, the receiver pops a two-code transfer; the FIFO is then empty, so a gate that follows it alone closes with the second code held and DROP_IDLE's pulse frozen, and the register file counts that pulse on every later edge.
+     - serious
+     - The receiver's request is every busy state: FIFO not empty, a held or split transfer, the event, drop and overflow pulses, a lost count not yet seen, and the open accept window. The register file follows the receiver's enable, and the other counted units' enables, a cycle later.
+     - ``make g8r3-gate-proofs``: rx (with the rule that a drop or overflow pulse comes only after the receiver's enable) and regs, with the twins rx_hold_dropped and regs_no_followers that must fail; the locked bench's drop and overflow tests on the revision
+     - closed: rx and regs proved, both twins fail, the bench passes 16 of 16 in the sign-off run (run 30)
+   * - H2
+     - A sequencer gated on RUN alone stops in SHOOT when RUN is cleared just after a pixel opens, so no fuse pass starts; after rst_n, fuse_ctrl's clear sweep matches no wake condition and SWEEP_BUSY never clears.
+     - serious
+     - The sequencer and fuse_ctrl share a root whose request is RUN, every pixel state but IDLE with the registers that settle after it, and a pass or sweep in progress. Its enable resets to 1 with the datapath, so it is open out of every reset.
+     - the seq proof with the twins seq_state_dropped, seq_sweep_dropped and seq_reset_closed that must fail; ``make g8r3-unit-idle-gates`` (RUN cleared 154 cycles into a pixel); the power bench's start-up in ``make power-idle``
+     - closed: proved, the three twins fail, the unit bench passes with exact counters, and power-idle passes on the final layout (run 30)
+   * - H3
+     - In idle with SOFT_RESET at 0, a BIST start opens the register file for the write, and mbist refuses it a cycle later when the register file's gate has closed, so BIST_REFUSED is never set.
+     - serious
+     - BIST's done and refused flags live in mbist's start logic on the free clock, and STATUS reads them there; the register file also stays open on the BIST start pulse.
+     - ``make g8r3-unit-idle-gates`` (BIST start refused in idle), seen to fail on a copy with the flags back in the register file and the start pulse out of its request; BIST on all ten macros on the final netlist
+     - closed: the unit bench passes, and fails on the faulty copy as it must; bist-netlist passes on the final netlist (run 30)
+   * - H4
+     - 1.70 mW is 8.03% of release 2.0's 21.168 mW, and the idle check compares the unrounded share, so 1.695 to 1.70 mW met one target and failed the other.
+     - minor
+     - One target: at most 8.0% of full load, which is 1.69 mW against release 2.0's full load. The check holds both, the unrounded share and the power.
+     - ``make power-idle`` on the revision's final layout, with limits of 8.0% and 1.69 mW
+     - closed: 0.871 mW and 4.33% of 20.108 mW on the routed layout (run 29)

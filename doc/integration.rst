@@ -1038,6 +1038,73 @@ layout under the grade's constraints (``make g125-flow-timing``).
      - ``make g8-readback``: flat slack within 2 ps, arcs within 12 ps, LEF and GDS agree
      - ``make g125-readback``: flat slack within 2 ps, arcs within 12 ps, LEF and GDS agree
 
+The low-power revision, shingle8_rev3
+=====================================
+
+``shingle8_rev3`` is revision 3 of the eight-group die, released as 2.2.
+Its pads, ports, clocks, modes, interface budgets, register map and die are
+``shingle8``'s, so a module built for ``shingle8`` takes it unchanged. It
+draws far less power between pixels: in idle only the synchronizers, the
+output clock domain, the root clock gate enables and BIST's start logic
+keep a running clock, and they sit together under the clk pad. Its figures
+come from its first full sign-off pass (run 30).
+
+Which part to take
+------------------
+
+Take ``shingle8_rev3`` for eight groups on a bus of up to 57.5 MHz at
+115 MHz, where idle power matters, for example in a scanner with long dead
+times between pixels or a module that parks the chip with RUN low. The
+125 MHz grade stays on release 2.1 (revision 2), since the revision has not
+been timed at 125 MHz. INFO reads 0x0308 on the revision against 0x0208 on
+2.0 and 2.1, so software tells them apart.
+
+Power against release 2.0
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``shingle8``, release 2.0
+     - ``shingle8_rev3``, release 2.2
+   * - idle standard-cell power (``make power-idle``, typical corner)
+     - 2.830 mW, 13.4% of full load
+     - 0.871 mW, 4.33% of full load
+   * - full load of the power bench, standard cells
+     - 21.168 mW
+     - 20.108 mW
+   * - workload power at sign-off, fuse pass while a frame streams
+     - 101.7 mW
+     - 100.5 mW
+   * - static IR drop, VDD and VSS
+     - 1.03% and 0.88%
+     - 1.00% and 0.84%
+
+Timing at the ports
+-------------------
+
+The register file, the sequencer and the receiver's core side wake with one
+core cycle of delay after idle. An SPI read returns the register's value 4
+to 5 core cycles after edge 8 (3 to 4 on ``shingle8``), a write lands 3 to
+4 core cycles after edge 32, a pixel starts 2 core cycles later after RUN
+is written, and BIST_REFUSED is set a cycle earlier. Inside the accept
+window the timing is ``shingle8``'s. The Shingle-LHF interface
+specification (Low-power revision shingle8_rev3) lists every count that
+moves.
+
+Hand-off views
+--------------
+
+``make g8r3-handoff`` builds the views into ``build/g8r3/handoff`` by
+release 2.0's rules: the GDS, LEF, final netlist, SPEF for each corner,
+Liberty at three corners with the arcs from out_clk, and the SDC of all
+five modes. ``make g8r3-readback`` reads them back: the flat worst slack
+within 2 ps of the layout flow's, every out_clk figure within 20 ps, and
+the LEF against the GDS (2592 x 2888 um, 59 pins). The revision's die fits
+the package of ``shingle8``, and ``make package-check`` holds all four dies
+to one pad order.
+
 Estimates
 =========
 
@@ -1074,7 +1141,18 @@ figures the section The 125 MHz speed grade gives, and was signed off by
 ``make signoff`` of all five configurations on a clean checkout of commit
 b3a8968 and by its release run on that build (run 27).
 
+Release 2.2, the low-power revision ``shingle8_rev3``, passed its first
+full sign-off with the kit's extra rules counted (run 30), whose figures
+the section The low-power revision gives. Its closing ``make signoff`` of
+all six configurations on a clean checkout and its release run have not yet
+run.
+
 These items are known and stay open:
+
+* On ``shingle8_rev3`` the least hold slack is +0.037 ns at the fast corner
+  (an SRAM BIST address), against +0.070 ns on ``shingle8``, and the first
+  access or event after idle waits one core cycle for its clock (section The
+  low-power revision, Timing at the ports).
 
 * ``shingle8``'s idle standard-cell power is 13.4% of full load against
   10.0% for ``shingle``, within the 15% limit (run record Derivative

@@ -1872,3 +1872,41 @@ idle must set BIST_REFUSED, and RUN cleared 154 cycles into a pixel must let
 the pixel, its fuse pass and its shots finish with exact counters
 afterwards. Release 2.0's proofs of the mutants that no bench catches run on
 the revision's sources too (``make g8r3-mutant-proofs``).
+
+Figures
+-------
+
+The revision's first full pass (run 30) gave these figures, all five modes
+at the slow, typical and fast corners with 5% on-chip variation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - ``shingle8_rev3``, release 2.2
+     - ``shingle8``, release 2.0
+   * - idle standard-cell power against full load (typical)
+     - 0.871 mW, 4.33% of 20.108 mW
+     - 2.830 mW, 13.4% of 21.168 mW
+   * - workload power (typical)
+     - 100.5 mW
+     - 101.7 mW
+   * - worst setup, func (slow)
+     - +0.941 ns
+     - +1.023 ns
+   * - worst hold, every mode (fast)
+     - +0.037 ns
+     - +0.070 ns
+   * - static IR, VDD and VSS
+     - 1.00% and 0.84%
+     - 1.03% and 0.88%
+   * - worst root enable in hand, func
+     - 65.0% (``u_seq_cg``)
+     - 73.2%
+   * - flops behind a gate
+     - 98.4%
+     - 96.8%
+   * - event rate, fuse pass
+     - 115.002 M events/s, 519 cycles
+     - 115.002 M events/s, 519 cycles

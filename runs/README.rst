@@ -4,15 +4,17 @@ Runs
 One row per run that decided something; each has a record beside this file.
 ``signoff.csv`` holds the main figures of the sign-off command for its
 record check, for ``shingle`` (release 1.0), ``shingle-eco1`` (release 1.1),
-``shingle-eco2`` (release 1.2), the derivative ``shingle8`` and its speed
-grade ``shingle8_125``; the command writes it with ``--record`` (the three
+``shingle-eco2`` (release 1.2), the derivative ``shingle8``, its speed
+grade ``shingle8_125`` and the revision ``shingle8_rev3``; the command
+writes it with ``--record`` (the three
 releases' rows last from the release 1.2 closing pass, run 20,
 ``shingle8``'s from its first full pass, run 22, and ``shingle8_125``'s
 from its first full pass, run 26), and it is committed as written. The
 closing pass of release 2.0 (run 24) compared every configuration's rows of
 the time, and all held; the release run of 2.1 (run 26) compared
 ``shingle8_125``'s, and the closing pass of release 2.1 (run 27) compared
-all five configurations' rows.
+all five configurations' rows. ``shingle8_rev3``'s rows come from its first
+full pass (run 30).
 Setup and hold are the worst slack at the slow and fast corners in func
 mode unless the record says otherwise.
 
@@ -280,3 +282,21 @@ mode unless the record says otherwise.
      - n/a
      - n/a
      - 2.0's
+   * - 29 shingle8_rev3 layout
+     - 784ca4e
+     - synthesis to GDS in 2.0's floorplan with the always-on region; idle power at the tree stage and routed; the first global route's overflow traced to the reset trees and cured
+     - +0.821 (flow)
+     - 0
+     - +0.052 (flow)
+     - 0 edges (120 in the first run)
+     - 5 (router's check, pad ring)
+     - 57% of its core
+   * - 30 shingle8_rev3 first full pass
+     - 784ca4e
+     - the revision signed off with the extra rules counted and its figures recorded, own checks, views read back, package check of four dies, release run
+     - +0.941
+     - 0
+     - +0.037
+     - 0 edges
+     - 0 counted, extra rules too
+     - 57% of its core

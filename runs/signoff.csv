@@ -84,3 +84,20 @@ shingle8_125,setup_slack_ns,0.34891
 shingle8_125,synth_cells,15838
 shingle8_125,timed_endpoints,66357
 shingle8_125,wire_length_um,2.05562e+06
+shingle8_rev3,bench_event_rate_meps,115.002
+shingle8_rev3,bench_fuse_cycles,519
+shingle8_rev3,bench_power_window_end_ns,136394
+shingle8_rev3,bench_power_window_start_ns,131891
+shingle8_rev3,cell_area_um2,440926
+shingle8_rev3,core_area_um2,3.18264e+06
+shingle8_rev3,die_area_um2,7.4857e+06
+shingle8_rev3,excepted_endpoints,22928
+shingle8_rev3,exceptions,17
+shingle8_rev3,hold_slack_ns,0.037499
+shingle8_rev3,max_delays_ns,8.695
+shingle8_rev3,period_ns,8.695
+shingle8_rev3,power_mw,100.462
+shingle8_rev3,setup_slack_ns,0.940682
+shingle8_rev3,synth_cells,15885
+shingle8_rev3,timed_endpoints,66375
+shingle8_rev3,wire_length_um,2.10168e+06
