@@ -11,7 +11,7 @@ pixel accumulates. The chip is one flat level `shingle`: 75 pads, ten
 two-port and two single-port 512x32 SRAMs and about 20,000 cells on IHP
 SG13G2, at 115 MHz at the slow corner (1.08 V, 125 C).
 
-<img src="doc/layout_routed.png" alt="routed layout" width="360"> <img src="doc/shingle8_routed.png" alt="routed layout of shingle8" width="347">
+<img src="doc/layout_routed.png" alt="routed layout" width="300"> <img src="doc/shingle8_routed.png" alt="routed layout of shingle8" width="289"> <img src="doc/shingle8_rev3_routed.png" alt="routed layout of shingle8_rev3" width="289">
 
 The derivative `shingle8` (right), release 2.0, is the same chip at
 GROUPS = 8: eight banks and the two fused buffers, ten SRAMs and about
@@ -21,8 +21,15 @@ a die of 2592 x 2888 um against 2692 x 2888 um. Its speed grade
 a 125 MHz core clock and an event bus of up to 62.5 MHz, for 125 M events/s.
 Take release 1.2 for a module that spreads its shots over ten groups,
 release 2.0 for eight groups on a bus of up to 57.5 MHz, and release 2.1
-for eight groups on a bus of up to 62.5 MHz. All three dies fit one package
-(integration notes, The eight-group part and The 125 MHz speed grade).
+for eight groups on a bus of up to 62.5 MHz. The low-power revision
+`shingle8_rev3` (right), release 2.2, is the eight-group die with its clock
+gating reworked so that between pixels only the synchronizers, the output
+clock domain, the root gate enables and BIST's start logic keep a running
+clock: idle power falls from 2.83 to 0.87 mW, 4.33% of full load. INFO
+reads 0x0308 on it. Release 2.2 has passed its first full sign-off, and its
+closing pass is still to run. All four dies fit one package (integration
+notes, The eight-group part, The 125 MHz speed grade and The low-power
+revision).
 
 ## Targets and results
 
@@ -80,43 +87,64 @@ no marker, and every own check passed, in 197 minutes;
 SIGNOFF PASS ([run record 27](runs/27-release-2.1-closing.rst)). The
 column of 2.1 below gives the figures of run 27, which equal run 26's.
 
-| target | limit | release 1.0 | release 1.1 | release 1.2 | release 2.0 (shingle8) | release 2.1 (shingle8_125) | run |
-|---|---|---|---|---|---|---|---|
-| event rate over the accumulation window | at least 115 M events/s | 115.002 | 115.002 | 115.002 | 115.002 | 125.000 at a 62.5 MHz bus, its own limit of 125; 115.002 at 57.5 MHz | bench `+test=workload` |
-| fuse pass | at most 522 cycles | 519 | 519 | 519 | 519 | 519 (4.15 us) | bench `+test=workload` |
-| RANK at the median or below | every write | not met: a write of 15 keeps rank 9 | 15 reads back 4 | 15 reads back 4 | 15 reads back 3 | 15 reads back 3 | bench `+test=rank_limit`, [review E1](doc/design_review.rst) |
-| setup, every mode, slow, typical and fast corners, 5% OCV | met | +0.674 ns (func, slow) | +0.674 ns (func, slow) | +0.674 ns (func, slow) | +1.023 ns (func, slow) | +0.349 ns (func, slow) at 8.0 ns | sign-off slack |
-| hold, every mode and corner | met | +0.057 ns (fast) | +0.057 ns (fast) | +0.057 ns (fast) | +0.070 ns (fast) | +0.070 ns (fast) | sign-off slack |
-| scan_en against the 25 MHz test clock, input 0 to 18 ns | met | hold -1.925 ns (slow), -0.893 ns (fast); not in 1.0's sign-off | hold +1.085 ns (slow), +0.332 ns (fast); sign-off mode `scan_enable` | 1.1's wires; hold +1.117 ns (slow), +0.340 ns (fast) in the hand-off read-back on the flow's parasitics; sign-off mode `scan_enable` | hold +1.654 ns (slow), +0.645 ns (fast) by the flow's own tree and repair; sign-off mode `scan_enable` | 2.0's wires; hold +1.654 ns (slow), +0.645 ns (fast); sign-off mode `scan_enable` | `make scan-enable-tree`, [review E2](doc/design_review.rst) |
-| static IR drop at the workload power, VDD and VSS | at most 1.6% (2% at 1.25 times) | VDD 1.04% (12.5 mV), VSS 0.96% (11.5 mV) at 122.5 mW | the same | VDD 1.04% (12.5 mV), VSS 0.96% (11.5 mV) at 122.5 mW, with the split links | VDD 1.03% (12.4 mV), VSS 0.88% (10.5 mV) at 101.7 mW, links split | VDD 1.12% (13.5 mV), VSS 0.95% (11.4 mV) at 110.5 mW | sign-off ir, over a fuse pass while a frame streams out |
-| idle standard-cell power against full load | at most 15% | 10.0% | 10.0% | 10.0% | 13.4%, in whole rounds of eight shots ([run 23](runs/23-shingle8-idle-power.rst)) | 13.3% at 8.0 ns, in whole rounds (3.07 of 23.00 mW) | `make power-idle` |
-| worst slack of every clock group and port group, every mode and corner | met | not read | not read | not read | met; west bus +5.047 ns, east outputs +6.042 ns ([run 25](runs/25-shingle8-125-timing.rst)) | met; macro reads +0.349 ns, rst_n in the test modes +1.462 ns, west bus +3.698 ns, east outputs +4.694 ns | `make g125-g3-groups`, `make g125-groups`, [review G3](doc/design_review.rst) |
-| flops behind clock gates | at least 95% | 97.2% | 97.2% | 97.2% | 96.8% | 96.8% | `make gate-share` |
-| root clock gate enables | at least 10% of the period in hand | 71.6% (6.225 ns, func) | 71.6% | 71.6% | 73.2% (6.362 ns, func) | 71.1% (5.688 ns, func) | `make clock-gates` |
-| spare-cell group from every flop | at most 150 um | 128.1 um | 128.1 um as placed; 207.3 um from a whole group, 105 of 111 groups whole | as 1.1 | 126.8 um | 126.8 um | `make spare-distance`, `make eco1-spare-coverage` |
-| decap and filler in free row space | all | no empty site | no empty site | no empty site | no empty site | no empty site | `make fill-coverage` |
-| eight scan chains balanced | within 5% | 504 to 505 flops (0.2%) | the same chains | the same chains | 451 to 452 flops (0.22%) | 451 to 452 flops (0.22%) | `make check_scan` |
-| scan shift through every chain, final netlist | passes | passes | passes | passes | passes | passes | `make scan-shift` |
-| BIST on every macro, final netlist | passes | passes, and finds injected faults | the same | the same | passes on ten macros, fail map of ten bits names the injected faults | passes on ten macros with the bench's clock at 8.0 ns, fail map names the injected faults | `make bist-netlist` |
-| no control output unknown after reset, final netlist | passes | passes | passes | passes | passes | passes | `make reset-x` |
-| east outputs change only at out_clk edges, through every reset | passes | passes in every bench run | the same | the same | passes in every bench run | passes in every bench run | bench, [review C2](doc/design_review.rst) |
-| antenna, LVS | clean | clean | clean | clean | clean | clean | sign-off antenna, lvs |
-| DRC with pads, seal ring and fill | clean | no counted marker | no counted marker | no counted marker | no counted marker | no counted marker | sign-off drc |
-| kit's extra DRC rules | clean | not run | not met: 37 markers in 5 classes, all in 1.0's fill or frozen TopMetal, listed | clean: 863 rules, no marker; the 37 markers of 1.1 mended at their causes | clean: 863 rules, no marker | clean: 863 rules, no marker | [run 17](runs/17-extra-drc-rules.rst), sign-off drc of `shingle-eco2` |
-| fill density | within every window | passes | passes | passes; least Metal2 window 28.3% | passes; every layer on one grid, 0 fill shapes too close | passes; 2.0's fill | sign-off drc |
-| metal-only change | no cell added, removed, moved or resized; the layers that the release keeps are unchanged | n/a | 0, 0, 0, 0; 53 nets rerouted; only Metal2 to Metal5 and Via1 to Via4 differ | 0, 0, 0, 0; only TopMetal1, TopMetal2, TopVia2 and the fill of Metal2, Metal3 and Metal5 differ from 1.1 | n/a | n/a; 2.0's layout | sign-off frozen and goals, `make eco1-gds-xor`, `make eco2-gds-xor` |
-| global routing | no overflow | 0 edges, and 0 with 0.10 more held back | incremental | unchanged | 0 edges, Metal5 holding 10% back | 2.0's layout | [run 08](runs/08-global-route-overflow.rst) |
-| cells after synthesis | at most 40,000 (twice the planned 20,000) | 20,033 | 20,042 (patched RTL) | 20,042 (patched RTL) | 15,838 (ceiling 34,000, twice the planned 17,000) | 15,838 (2.0's netlist) | sign-off size |
-| die area, frozen at RTL freeze | at most 7,774,496 um2 | 2692 x 2888 um (7,774,496 um2) | the same | the same | 2592 x 2888 um (7,485,696 um2), its own locked limit; fixed at its first floorplan | 2.0's die, 7,485,696 um2 | sign-off goals |
-| core utilization | 54% at the floorplan | 54.0% of the frozen core (56.7% routed) | the same | the same | 53.9% of its core at the floorplan (57% routed) | 2.0's | floorplan stage of run 13, [run 07](runs/07-frozen-outline.rst) |
-| RTL against the final netlist | every register | 4,027 of 4,027 proved | 4,027 of 4,027 proved against the patched RTL | 4,027 of 4,027 proved against the patched RTL | 3,602 of 3,602 proved against the patched RTL | 3,602 of 3,602 proved against the patched RTL | sign-off rtl |
-| coverage, lines and branches | at least 90% | 99.4%, 99.1% | 99.4%, 99.1% | 99.4%, 99.1% | 99.4%, 99.1% | 99.4%, 99.1% | sign-off coverage |
-| mutants caught, all and control | 85%, 70% | 90%, 100% | 90%, 100% | 90%, 100% | 90%, 95%; the new survivor proved harmless (`make g8-mutant-proofs`) | 90%, 95%; the same survivors, proved harmless (`make g125-mutant-proofs`) | sign-off mutants, [run 11](runs/11-surviving-mutants.rst) |
-| east outputs timed against out_clk from the hand-off Liberty | every corner, within the read-back's 20 ps | no arc | no arc | arcs from out_clk, 17 ps at most from the flat run | arcs from out_clk, 12 ps at most from the flat run | arcs from out_clk, 12 ps at most from the flat run | `make eco2-readback`, `make g8-readback`, [review E4](doc/design_review.rst) |
-| an SDC in the views for every sign-off mode | every mode | four, as its sign-off | four of five (no `scan_enable`) | five | five | five, the grade's own | `make eco2-handoff`, `make g8-handoff`, [review E5](doc/design_review.rst) |
-| flat worst slack of the hand-off netlist and SPEF against the layout flow | within 20 ps, func and scan_enable, every corner | not read | not read | not read | 2 ps at most | 2 ps at most, against the flow's timing of the layout at 125 MHz | `make g8-readback` |
-| hand-off LEF against the GDS, outline and pin labels | agree | not read | not read | not read | 2592 x 2888 um, 59 pins agree | 2592 x 2888 um, 59 pins agree | `make g8-readback` |
-| one pad order on every die, for one package | same pads, sides and order | n/a | n/a | n/a | 75 pads agree with `shingle`'s | 2.0's die; the check holds all three dies | `make package-check`, [review F3](doc/design_review.rst) |
+Release 2.2 is the low-power revision `shingle8_rev3`. Release 2.0's idle
+power was split by unit ([run 28](runs/28-shingle8-rev3-idle-by-unit.rst)),
+and the RTL patch `shingle8_rev3/low_power.patch` puts the receiver's core
+side, the sequencer with fuse_ctrl and the register file behind three new
+root gates, each open for the whole list of its unit's busy states (the
+specification's section on the revision). Layout from synthesis in 2.0's
+floorplan places the always-on group under the clk pad
+([run 29](runs/29-shingle8-rev3-layout.rst)). Its first full pass
+([run 30](runs/30-shingle8-rev3-first-pass.rst)) gave SIGNOFF PASS for
+`signoff run signoff/shingle8_rev3.toml` with the kit's extra rules counted
+and no marker and recorded its figures, every own check passed, its
+views were built and read back, and
+`signoff run signoff/shingle8_rev3.toml --release` gave SIGNOFF PASS with
+its record compared, all on the working build of the revision's layout
+(commits 0aaf438 to 784ca4e, content as in `eco/release-2.2.sha256`). The
+column of 2.2 below gives run 30's figures.
+The closing `make signoff` of all six configurations on a clean checkout is
+still to run.
+
+| target | limit | release 1.0 | release 1.1 | release 1.2 | release 2.0 (shingle8) | release 2.1 (shingle8_125) | release 2.2 (shingle8_rev3), first full pass | run |
+|---|---|---|---|---|---|---|---|---|
+| event rate over the accumulation window | at least 115 M events/s | 115.002 | 115.002 | 115.002 | 115.002 | 125.000 at a 62.5 MHz bus, its own limit of 125; 115.002 at 57.5 MHz | 115.002 | bench `+test=workload` |
+| fuse pass | at most 522 cycles | 519 | 519 | 519 | 519 | 519 (4.15 us) | 519 | bench `+test=workload` |
+| RANK at the median or below | every write | not met: a write of 15 keeps rank 9 | 15 reads back 4 | 15 reads back 4 | 15 reads back 3 | 15 reads back 3 | 15 reads back 3 | bench `+test=rank_limit`, [review E1](doc/design_review.rst) |
+| setup, every mode, slow, typical and fast corners, 5% OCV | met | +0.674 ns (func, slow) | +0.674 ns (func, slow) | +0.674 ns (func, slow) | +1.023 ns (func, slow) | +0.349 ns (func, slow) at 8.0 ns | +0.941 ns (func, slow) | sign-off slack |
+| hold, every mode and corner | met | +0.057 ns (fast) | +0.057 ns (fast) | +0.057 ns (fast) | +0.070 ns (fast) | +0.070 ns (fast) | +0.037 ns (fast) | sign-off slack |
+| scan_en against the 25 MHz test clock, input 0 to 18 ns | met | hold -1.925 ns (slow), -0.893 ns (fast); not in 1.0's sign-off | hold +1.085 ns (slow), +0.332 ns (fast); sign-off mode `scan_enable` | 1.1's wires; hold +1.117 ns (slow), +0.340 ns (fast) in the hand-off read-back on the flow's parasitics; sign-off mode `scan_enable` | hold +1.654 ns (slow), +0.645 ns (fast) by the flow's own tree and repair; sign-off mode `scan_enable` | 2.0's wires; hold +1.654 ns (slow), +0.645 ns (fast); sign-off mode `scan_enable` | hold +0.983 ns (slow), +0.444 ns (fast) by the flow's own tree and repair; sign-off mode `scan_enable` | `make scan-enable-tree`, [review E2](doc/design_review.rst) |
+| static IR drop at the workload power, VDD and VSS | at most 1.6% (2% at 1.25 times) | VDD 1.04% (12.5 mV), VSS 0.96% (11.5 mV) at 122.5 mW | the same | VDD 1.04% (12.5 mV), VSS 0.96% (11.5 mV) at 122.5 mW, with the split links | VDD 1.03% (12.4 mV), VSS 0.88% (10.5 mV) at 101.7 mW, links split | VDD 1.12% (13.5 mV), VSS 0.95% (11.4 mV) at 110.5 mW | VDD 1.00% (12.0 mV), VSS 0.84% (10.1 mV) at 100.5 mW | sign-off ir, over a fuse pass while a frame streams out |
+| idle standard-cell power against full load | at most 15% | 10.0% | 10.0% | 10.0% | 13.4%, in whole rounds of eight shots ([run 23](runs/23-shingle8-idle-power.rst)) | 13.3% at 8.0 ns, in whole rounds (3.07 of 23.00 mW) | 4.33% (0.871 of 20.108 mW), its own limits of 8.0% and 1.69 mW ([run 29](runs/29-shingle8-rev3-layout.rst)) | `make power-idle` |
+| worst slack of every clock group and port group, every mode and corner | met | not read | not read | not read | met; west bus +5.047 ns, east outputs +6.042 ns ([run 25](runs/25-shingle8-125-timing.rst)) | met; macro reads +0.349 ns, rst_n in the test modes +1.462 ns, west bus +3.698 ns, east outputs +4.694 ns | met; west bus +5.602 ns, east outputs +5.976 ns | `make g125-g3-groups`, `make g125-groups`, [review G3](doc/design_review.rst) |
+| INFO, the part's revision and group count | as released | 0x010A | 0x020A | 0x020A | 0x0208 | 0x0208 | 0x0308 | bench, `make g8r3-unit-idle-gates` |
+| root gates closed only when no register behind them would change | a proof per new root, with failing twins | n/a | n/a | n/a | n/a | n/a | 14 of 14 outcomes as expected | `make g8r3-gate-proofs`, [review H1 to H3](doc/design_review.rst) |
+| flops behind clock gates | at least 95% | 97.2% | 97.2% | 97.2% | 96.8% | 96.8% | 98.4% | `make gate-share` |
+| root clock gate enables | at least 10% of the period in hand | 71.6% (6.225 ns, func) | 71.6% | 71.6% | 73.2% (6.362 ns, func) | 71.1% (5.688 ns, func) | 65.0% (5.654 ns, func, `u_seq_cg`) | `make clock-gates` |
+| spare-cell group from every flop | at most 150 um | 128.1 um | 128.1 um as placed; 207.3 um from a whole group, 105 of 111 groups whole | as 1.1 | 126.8 um | 126.8 um | 126.5 um | `make spare-distance`, `make eco1-spare-coverage` |
+| decap and filler in free row space | all | no empty site | no empty site | no empty site | no empty site | no empty site | no empty site | `make fill-coverage` |
+| eight scan chains balanced | within 5% | 504 to 505 flops (0.2%) | the same chains | the same chains | 451 to 452 flops (0.22%) | 451 to 452 flops (0.22%) | 451 to 452 flops (0.22%) | `make check_scan` |
+| scan shift through every chain, final netlist | passes | passes | passes | passes | passes | passes | passes | `make scan-shift` |
+| BIST on every macro, final netlist | passes | passes, and finds injected faults | the same | the same | passes on ten macros, fail map of ten bits names the injected faults | passes on ten macros with the bench's clock at 8.0 ns, fail map names the injected faults | passes on ten macros, fail map names the injected faults | `make bist-netlist` |
+| no control output unknown after reset, final netlist | passes | passes | passes | passes | passes | passes | passes | `make reset-x` |
+| east outputs change only at out_clk edges, through every reset | passes | passes in every bench run | the same | the same | passes in every bench run | passes in every bench run | passes in every bench run | bench, [review C2](doc/design_review.rst) |
+| antenna, LVS | clean | clean | clean | clean | clean | clean | clean | sign-off antenna, lvs |
+| DRC with pads, seal ring and fill | clean | no counted marker | no counted marker | no counted marker | no counted marker | no counted marker | no counted marker | sign-off drc |
+| kit's extra DRC rules | clean | not run | not met: 37 markers in 5 classes, all in 1.0's fill or frozen TopMetal, listed | clean: 863 rules, no marker; the 37 markers of 1.1 mended at their causes | clean: 863 rules, no marker | clean: 863 rules, no marker | clean: 863 rules, no marker | [run 17](runs/17-extra-drc-rules.rst), sign-off drc of `shingle-eco2` |
+| fill density | within every window | passes | passes | passes; least Metal2 window 28.3% | passes; every layer on one grid, 0 fill shapes too close | passes; 2.0's fill | passes; 2.0's one-grid fill scheme | sign-off drc |
+| metal-only change | no cell added, removed, moved or resized; the layers that the release keeps are unchanged | n/a | 0, 0, 0, 0; 53 nets rerouted; only Metal2 to Metal5 and Via1 to Via4 differ | 0, 0, 0, 0; only TopMetal1, TopMetal2, TopVia2 and the fill of Metal2, Metal3 and Metal5 differ from 1.1 | n/a | n/a; 2.0's layout | n/a | sign-off frozen and goals, `make eco1-gds-xor`, `make eco2-gds-xor` |
+| global routing | no overflow | 0 edges, and 0 with 0.10 more held back | incremental | unchanged | 0 edges, Metal5 holding 10% back | 2.0's layout | 0 edges, with the reset synchronizers outside the always-on region ([run 29](runs/29-shingle8-rev3-layout.rst)) | [run 08](runs/08-global-route-overflow.rst) |
+| cells after synthesis | at most 40,000 (twice the planned 20,000) | 20,033 | 20,042 (patched RTL) | 20,042 (patched RTL) | 15,838 (ceiling 34,000, twice the planned 17,000) | 15,838 (2.0's netlist) | 15,885 (ceiling 34,000) | sign-off size |
+| die area, frozen at RTL freeze | at most 7,774,496 um2 | 2692 x 2888 um (7,774,496 um2) | the same | the same | 2592 x 2888 um (7,485,696 um2), its own locked limit; fixed at its first floorplan | 2.0's die, 7,485,696 um2 | 2.0's die, 7,485,696 um2 | sign-off goals |
+| core utilization | 54% at the floorplan | 54.0% of the frozen core (56.7% routed) | the same | the same | 53.9% of its core at the floorplan (57% routed) | 2.0's | 2.0's core (57% routed) | floorplan stage of run 13, [run 07](runs/07-frozen-outline.rst) |
+| RTL against the final netlist | every register | 4,027 of 4,027 proved | 4,027 of 4,027 proved against the patched RTL | 4,027 of 4,027 proved against the patched RTL | 3,602 of 3,602 proved against the patched RTL | 3,602 of 3,602 proved against the patched RTL | 3,602 of 3,602 proved against the revision's RTL | sign-off rtl |
+| coverage, lines and branches | at least 90% | 99.4%, 99.1% | 99.4%, 99.1% | 99.4%, 99.1% | 99.4%, 99.1% | 99.4%, 99.1% | 99.4%, 98.9% | sign-off coverage |
+| mutants caught, all and control | 85%, 70% | 90%, 100% | 90%, 100% | 90%, 100% | 90%, 95%; the new survivor proved harmless (`make g8-mutant-proofs`) | 90%, 95%; the same survivors, proved harmless (`make g125-mutant-proofs`) | 90%, 90%; survivors proved harmless (`make g8r3-mutant-proofs`, `make g8r3-gate-proofs`) | sign-off mutants, [run 11](runs/11-surviving-mutants.rst) |
+| east outputs timed against out_clk from the hand-off Liberty | every corner, within the read-back's 20 ps | no arc | no arc | arcs from out_clk, 17 ps at most from the flat run | arcs from out_clk, 12 ps at most from the flat run | arcs from out_clk, 12 ps at most from the flat run | arcs from out_clk, 10 ps at most from the flat run | `make eco2-readback`, `make g8-readback`, [review E4](doc/design_review.rst) |
+| an SDC in the views for every sign-off mode | every mode | four, as its sign-off | four of five (no `scan_enable`) | five | five | five, the grade's own | five | `make eco2-handoff`, `make g8-handoff`, [review E5](doc/design_review.rst) |
+| flat worst slack of the hand-off netlist and SPEF against the layout flow | within 20 ps, func and scan_enable, every corner | not read | not read | not read | 2 ps at most | 2 ps at most, against the flow's timing of the layout at 125 MHz | 2 ps at most | `make g8-readback` |
+| hand-off LEF against the GDS, outline and pin labels | agree | not read | not read | not read | 2592 x 2888 um, 59 pins agree | 2592 x 2888 um, 59 pins agree | 2592 x 2888 um, 59 pins agree | `make g8-readback` |
+| one pad order on every die, for one package | same pads, sides and order | n/a | n/a | n/a | 75 pads agree with `shingle`'s | 2.0's die; the check holds all three dies | 75 pads agree; the check holds all four dies | `make package-check`, [review F3](doc/design_review.rst) |
 
 ## Releases
 
@@ -131,6 +159,11 @@ column of 2.1 below gives the figures of run 27, which equal run 26's.
 Take release 1.2 for ten groups, release 2.0 for eight groups on a bus of
 up to 57.5 MHz, and release 2.1 for eight groups on a bus of up to
 62.5 MHz (integration notes, The 125 MHz speed grade, Which part to take).
+Release 2.2, the low-power revision, gets its row here once its closing
+pass has run. Its RTL patch, layout scripts and settings, constraints and
+sign-off configuration are those of commits 0aaf438 to 784ca4e; the later
+commits of its first pass changed make recipes, proofs of mutants and
+records, and no result of the build.
 Releases 1.0 to 2.1 were each signed off by `make signoff` on a clean clone
 of their design commit and by `signoff run ... --release` (runs 15, 18, 20,
 24 and 27). Release 2.1's design commit b3a8968 changed only the order of
@@ -146,7 +179,12 @@ the digests in `eco/release-1.0.sha256`, `eco/release-1.1.sha256`,
 whose content is release 2.0's. Release 2.1 is signed off by
 `signoff/shingle8_125.toml` on `build/g8/`'s files, with its constraints in
 `constraints/shingle8_125/`, its bench copy in `build/g8_125/src` and every
-result of its own in `build/g8_125/`. Release 2.0 is
+result of its own in `build/g8_125/`. Release 2.2 is built by
+`make g8r3-handoff` into `build/g8r3/`: the patched copy (release 2.0's
+patches and `shingle8_rev3/low_power.patch`), the layout with
+`shingle8_rev3/settings.tcl`, the GDS and the hand-off views, signed off by
+`signoff/shingle8_rev3.toml` with the kit's extra rules counted, and
+`make release22-rebuilt` holds it to `eco/release-2.2.sha256`. Release 2.0 is
 built by `make g8-handoff` into `build/g8/`: the patched copy of the RTL
 (release 1.1's RANK patch and `shingle8/groups.patch`), the layout with
 `shingle8/settings.tcl`, the GDS and the hand-off views, signed off by
@@ -158,8 +196,8 @@ into `build/eco2/`: the clean-up stage `flow/eco2.tcl`, the merged GDS, the
 refill `scripts/gds_refill.py` and the hand-off views, signed off by
 `signoff/shingle_eco2.toml` with the kit's extra rules counted. Software
 tells 1.0 from the later parts by INFO (0x010A on 1.0, 0x020A on 1.1 and
-1.2, 0x0208 on 2.0 and 2.1) or by writing RANK with 15, which reads back 9
-on 1.0, 4 on 1.1 and 1.2 and 3 on 2.0 and 2.1; 1.1 and 1.2 differ only in
+1.2, 0x0208 on 2.0 and 2.1, 0x0308 on 2.2) or by writing RANK with 15, which reads back 9
+on 1.0, 4 on 1.1 and 1.2 and 3 on 2.0, 2.1 and 2.2; 1.1 and 1.2 differ only in
 metal that software cannot see, and 2.0 and 2.1 are the same silicon, told
 apart by the part marking alone.
 
@@ -168,13 +206,15 @@ typical and fast corners, the final netlist, SPEF for each corner and one
 SDC for each mode, built into `build/handoff/` (1.0), `build/eco1/handoff/`
 (1.1), `build/eco2/handoff/` (1.2), `build/g8/handoff/` (2.0) and
 `build/g8_125/handoff/` (2.1, 2.0's layout views with the grade's SDCs and
-Liberty). Only the Liberty views of 1.2, 2.0 and 2.1 carry out_clk, and
-only their views carry `scan_enable.sdc`; `make eco2-readback`,
-`make g8-readback` and `make g125-readback` read them back. The hand-off reports are the sign-off excerpts in
+Liberty) and `build/g8r3/handoff/` (2.2). Only the Liberty views of 1.2,
+2.0, 2.1 and 2.2 carry out_clk, and only their views carry
+`scan_enable.sdc`; `make eco2-readback`, `make g8-readback`,
+`make g125-readback` and `make g8r3-readback` read them back. The hand-off reports are the sign-off excerpts in
 `runs/signoff/` (DRC, LVS, power and IR of both rails), the IR maps
 `doc/ir_vdd.png` and `doc/ir_vss.png` (`doc/shingle8_ir_vdd.png` and
 `doc/shingle8_ir_vss.png` for 2.0, `doc/shingle8_125_ir_vdd.png` and
-`doc/shingle8_125_ir_vss.png` for 2.1), and the netlist simulations of
+`doc/shingle8_125_ir_vss.png` for 2.1, `doc/shingle8_rev3_ir_vdd.png` and
+`doc/shingle8_rev3_ir_vss.png` for 2.2 from run 30), and the netlist simulations of
 [run 14](runs/14-netlist-simulations.rst) and of runs 18 and 20. Chip
 integration and the board designer start from
 [doc/integration.rst](doc/integration.rst).
@@ -213,12 +253,52 @@ clone of commit b3a8968 gave SIGNOFF PASS for all five configurations with
 their records compared and their digests held, in 197 minutes, and the
 release run of 2.1 on that clean build gave SIGNOFF PASS (run 27).
 
+Release 2.2, the low-power revision `shingle8_rev3`: release 2.0's idle
+power by unit and the gating it decided (run 28), the specification's
+section on the revision, the RTL patch with three new root gates and BIST's
+flags on the free clock, the root gate proofs with their failing twins, the
+core bench of a BIST start refused in idle and of RUN cleared in mid-pixel,
+release 2.0's mutant proofs on the revision, the always-on region in the
+layout flow (run 29), its first full sign-off with the extra rules and its
+record, its own checks, views and read-back, the package check of all four
+dies, a release run on the working build (run 30), its digests in
+`eco/release-2.2.sha256`, the interface and
+integration notes, review rows H1 to H4, and its function checks, proofs,
+flow, equivalence, early sign-off, plan check and netlist benches in CI.
+Open: the closing `make signoff` of all six configurations on a clean
+checkout, started at the beginning of a session, and the release run on
+that build; then the Releases row of 2.2.
+
 RTL freeze was declared at commit edbdacd and its outline, a core of
 1971.36 x 1954.26 um in a die of 2692 x 2888 um, is fixed in the floorplan
 settings. Since release 1.0 the RTL is in the lock, and changes to it come
 only as ECO patches.
 
 Open and known:
+- Release 2.2's closing pass has not run: `make signoff` of all six
+  configurations on a clean checkout (about four hours in three lanes) and
+  `signoff run signoff/shingle8_rev3.toml --release` on that build. Its
+  first full pass and a release run, both SIGNOFF PASS, ran on the working
+  build (run 30); the release run's bars leave the kit's extra rules out. Releases 1.0 and 2.0
+  were rebuilt equal to their digests on that build after the flow's
+  always-on option was added; 1.1, 1.2 and 2.1 were not rebuilt there.
+- On release 2.2 the hold slack is +0.037 ns at the fast corner (an SRAM
+  BIST address into bank 7), the least of the eight-group layouts, against
+  +0.070 ns on 2.0; scan_en's hold from its pad is +0.444 ns at the fast
+  corner against +0.645 ns (run 30).
+- On release 2.2 an SPI read returns its value one core cycle later, a
+  write lands one cycle later, a pixel starts two cycles later after RUN is
+  written, and BIST_REFUSED is set a cycle earlier, where the root concerned
+  was closed; the interface specification lists the counts (Low-power
+  revision shingle8_rev3).
+- The root gate proofs name the registers behind each gate by hand in their
+  harnesses; a register added later would not be covered until it is
+  listed. The accumulation proof uses one bank slice and the sequencer's
+  proof takes the output clock's gates as transparent
+  ([run 30](runs/30-shingle8-rev3-first-pass.rst)).
+- Release 2.0's mutant proof patch alone also passes on the revision's
+  sources with the receiver's new ports left open, so only the revision's
+  own patch of the harness makes that proof meaningful there.
 - A first closing `make signoff` of all five configurations, on a clean
   clone of a10f4e2, ran four sign-off runs side by side; the kernel killed
   release 1.1's run for memory after 105 minutes, and the attempt was
@@ -294,8 +374,9 @@ Open and known:
 
 ## Building and testing
 
-The test command is `make ci` (run by `.ci/run`, about 20 minutes: 20 min 23 s
-on a clean clone of commit 22a694f with a sign-off run beside it). It runs
+The test command is `make ci` (run by `.ci/run`, about 20 minutes: 19 min 9 s
+on a clean clone of commit 3fc0751 in an empty environment, with a sign-off
+run beside it). It runs
 the sign-off command's lock, design, bench, coverage and mutants checks on
 release 1.0 and, with the patch applied to a copy, on release 1.1, the unit
 benches, the register file's unit bench patched for release 1.1 on the
@@ -309,21 +390,30 @@ equivalence check of its placed netlist, its early sign-off run, its plan
 check on the fixed outline, its netlist benches and the early sign-off run
 of the speed grade `shingle8_125` on that placed layout; and beside both,
 the speed grade's function checks (its bench of twelve runs, coverage and
-mutants) and the group slack table's failing cases. Last, `make
-package-check` holds the placed layouts of all three dies to one pad order
-and sees it fail on a case with two pads swapped on either derivative die.
+mutants) and the group slack table's failing cases. The revision
+`shingle8_rev3` adds its root gate proofs and core bench to the
+derivative's lane, and its function checks, flow through global placement,
+equivalence check, early sign-off run, plan check and netlist benches to
+the speed grade's. Last, `make package-check` holds the placed layouts of
+all four dies to one pad order and sees it fail on a case with two pads
+swapped on each die after the first.
 
 `make signoff` rebuilds everything from committed files: synthesis, the
 layout flow through routing, filler and the ECO stage, the GDS and the
 hand-off views of release 1.0 and its digests, the release 1.1 ECO with its
 GDS, views and digests, the release 1.2 clean-up with its GDS and views,
-release 2.0 with its GDS, views and digests, and release 2.1's views and
-digests. It then runs the sign-off command on the five configurations in
-three lanes, at most three runs at once for the machine's memory: 1.2 and
-then 2.1, 1.0 and then 1.1, and 2.0. The project's own checks on each, the
-read-back of 2.0's and 2.1's views, 2.1's table of every clock and port
-group, and the package check on the routed layouts follow (197 minutes for
-five configurations on 15 cores, run 27). `make g8-signoff`
+release 2.0 with its GDS, views and digests, release 2.1's views and
+digests, and release 2.2 with its GDS, views and digests. It then runs the
+sign-off command on the six configurations in three lanes of about the same
+length, at most three runs at once for the machine's memory: 1.0 and then
+1.1 with the releases' checks, 1.2 and then 2.2, and 2.0 and then 2.1. The
+project's own checks on each, the read-back of 2.0's, 2.1's and 2.2's
+views, 2.1's table of every clock and port group, and the package check on
+the routed layouts follow (197 minutes for five configurations in run 27;
+the six have not run yet). `make g8r3-signoff` builds and signs off the
+revision alone, `make g8r3-signoff-run` and `make g8r3-scripts` run its
+sign-off and own checks on a built layout, and `make idle-by-unit` splits
+idle power by unit after `make power-idle`. `make g8-signoff`
 builds and signs off the derivative alone, and `make g8-signoff-run` runs
 its sign-off on a built layout; `make g125-signoff-run` and
 `make g125-scripts` do the same for the speed grade on 2.0's layout, and
@@ -354,12 +444,13 @@ Tools the project needs on the machine:
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `shingle.sv` is the chip top |
 | `tb/`, `model/` | top-level testbench and its reference model |
-| `tests/` | unit benches, scan and netlist benches, formal mutant proofs, and written test inputs in `tests/cases/` |
+| `tests/` | unit benches, scan and netlist benches, formal mutant proofs, the revision's root gate proofs (`tests/formal_rev3/`) and core bench (`tests/rev3/`), and written test inputs in `tests/cases/` |
 | `constraints/` | one SDC per mode: func, shift, capture, bist, and scan_enable for scan_en itself; `constraints/shingle8_125/` holds the speed grade's five, with its periods in `periods.sdc` |
 | `flow/` | layout scripts by stage, in OpenROAD's commands, the release 1.1 ECO and 1.2 clean-up stages, and the GDS and own-check make includes |
-| `eco/` | releases 1.1 and 1.2: the RTL, model and bench patches, the design description, make rules and the digests of releases 1.0, 1.1, 1.2, 2.0 and 2.1 |
+| `eco/` | releases 1.1 and 1.2: the RTL, model and bench patches, the design description, make rules and the digests of releases 1.0, 1.1, 1.2, 2.0, 2.1 and 2.2 |
 | `shingle8/` | the derivative: its GROUPS patch, bench and proof patches, design description, layout settings, plan figures and make rules |
 | `shingle8_125/` | the speed grade: its bench and netlist bench clock patches, design description, settings for its timing and views, and make rules |
+| `shingle8_rev3/` | the low-power revision: its RTL and proof patches, design description, layout settings and make rules |
 | `scripts/` | own checks, hand-off reports and GDS assembly |
 | `tools/` | everything that names the team tools |
 | `signoff/` | sign-off configuration, locked limits and pending items |
