@@ -177,8 +177,13 @@ What was not done
 -----------------
 
 This pass is not the closing pass: the clean-checkout ``make signoff`` of
-all six configurations, with every release rebuilt to its digests, starts
-at the beginning of a later session. Release 2.0's and 1.0's netlist, DEF
-and GDS were rebuilt on this build after the flow's new always-on option
-was added (``make release20-rebuilt``, ``make release1-rebuilt``, both
-PASS); releases 1.1, 1.2 and 2.1 were not rebuilt here.
+all six configurations, with every release rebuilt to its digests and
+signed off, starts at the beginning of a later session. Ahead of it, after
+the flow's new always-on option was added, the working build rebuilt
+releases 1.0, 1.1, 1.2 and 2.0 equal to their digests (``make
+release1-rebuilt``, ``release11-rebuilt``, ``release12-rebuilt`` and
+``release20-rebuilt``, all PASS; 2.1's content is 2.0's), and the clean
+clone of commit 3fc0751 that CI had just built made release 2.2's GDS and
+held it to ``eco/release-2.2.sha256`` (``make g8r3-gds release22-rebuilt``,
+PASS in 6 min 13 s). That clone's synthesis ran on four threads, as CI runs
+it, and gave the same netlist as eight.

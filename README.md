@@ -279,9 +279,10 @@ Open and known:
   configurations on a clean checkout (about four hours in three lanes) and
   `signoff run signoff/shingle8_rev3.toml --release` on that build. Its
   first full pass and a release run, both SIGNOFF PASS, ran on the working
-  build (run 30); the release run's bars leave the kit's extra rules out. Releases 1.0 and 2.0
-  were rebuilt equal to their digests on that build after the flow's
-  always-on option was added; 1.1, 1.2 and 2.1 were not rebuilt there.
+  build (run 30); the release run's bars leave the kit's extra rules out.
+  After the flow's always-on option was added, releases 1.0, 1.1, 1.2 and
+  2.0 were rebuilt equal to their digests on that build, and a clean clone
+  of 3fc0751 rebuilt 2.2 equal to `eco/release-2.2.sha256`.
 - On release 2.2 the hold slack is +0.037 ns at the fast corner (an SRAM
   BIST address into bank 7), the least of the eight-group layouts, against
   +0.070 ns on 2.0; scan_en's hold from its pad is +0.444 ns at the fast
