@@ -26,9 +26,10 @@ unit-%: tests/unit/%.f
 unit: $(addprefix unit-,$(UNIT_BENCHES))
 
 # A bench whose file list is made elsewhere, such as a patched copy, with
-# BENCH_LIST and BENCH_TOP set by the caller
+# BENCH_LIST and BENCH_TOP set by the caller, and its plusargs, such as
+# +test=NAME, in BENCH_PLUSARGS
 listed-bench: $(BENCH_LIST)
 	@test -n "$(BENCH_LIST)" && test -n "$(BENCH_TOP)" || { echo "listed-bench: BENCH_LIST and BENCH_TOP must be set"; exit 1; }
-	$(SIM) sim -f $(BENCH_LIST) $(SIM_KIT_FILES) $(SIM_FLAGS) --top $(BENCH_TOP) --seed $(SIM_SEED)
+	$(SIM) sim -f $(BENCH_LIST) $(SIM_KIT_FILES) $(SIM_FLAGS) $(BENCH_PLUSARGS) --top $(BENCH_TOP) --seed $(SIM_SEED)
 
 .PHONY: unit listed-bench
