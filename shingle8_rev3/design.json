@@ -45,7 +45,8 @@
       "+test=spi",
       "+test=usable_range",
       "+test=output_bound",
-      "+test=bist"
+      "+test=bist",
+      "+test=port_faults"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2,7 +2,8 @@
 // behind the existing acc root, are high only in a cycle after that root's
 // enable was high. The sequencer drives them as in shingle_core, clocked by
 // the free clock with its enable register. An event comes from the receiver
-// only in a cycle after the acceptance window was open, as the receiver's
+// only in a cycle after the acceptance window or its backlog tail was open,
+// and the sequencer waits on that backlog, as the receiver's
 // proof shows. fuse_ctrl's outputs and the tag table's group are left free,
 // which allows more than fuse_ctrl does. The bank slices are alike, so one
 // stands for all.
@@ -13,6 +14,7 @@ module acc_pulses (
   input  logic        out_rst_n,
   input  logic        out_div_clk,
   input  logic        event_valid,
+  input  logic        window_backlog,
   input  logic [9:0]  event_code,
   input  logic [3:0]  event_tag,
   input  logic [3:0]  tag_group,
@@ -99,6 +101,7 @@ module acc_pulses (
     .sweep_busy    (sweep_busy),
     .buffer_free   (buffer_free),
     .fuse_done     (fuse_done),
+    .window_backlog (window_backlog),
     .tag_lookup    (tag_lookup),
     .tag_group     (table_group),
     .dither_offset (dither_offset),
@@ -116,13 +119,25 @@ module acc_pulses (
     .laser_trig    (laser_trig)
   );
 
-  // Events from the receiver
+  // Events from the receiver, within the window and its tail
+  logic window;
+
+  window_tail u_window (
+    .clk     (clk),
+    .rst_n   (core_rst_n & dp_rst_n),
+    .accept  (accept),
+    .backlog (window_backlog),
+    .window  (window)
+  );
+
   pulse_source u_events (
     .clk    (clk),
     .rst_n  (core_rst_n),
-    .enable (accept),
+    .enable (window),
     .pulse  (event_valid)
   );
+
+  always_comb if (core_rst_n && dp_rst_n) assume (!window_backlog || u_window.tail);
 
   // Accumulation front end and one bank slice
   logic [GROUPS-1:0] bank_event_valid;

@@ -96,3 +96,44 @@ module reset_order (
   end
 
 endmodule
+
+// The receiver's window: open with accept, and for a tail after accept falls
+// that lasts while the receiver reports a backlog and two cycles after it.
+// Events come only in a cycle after the window was open.
+module window_tail (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic accept,
+  input  logic backlog,
+  output logic window
+);
+
+  logic accept_before;
+  logic tail;
+  logic quiet;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accept_before <= 1'b0;
+      tail <= 1'b0;
+      quiet <= 1'b0;
+    end else begin
+      accept_before <= accept;
+      if (accept) begin
+        tail <= 1'b0;
+        quiet <= 1'b0;
+      end else if (accept_before) begin
+        tail <= 1'b1;
+        quiet <= 1'b0;
+      end else if (tail) begin
+        quiet <= ~backlog & ~quiet;
+        if (quiet & ~backlog) begin
+          tail <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign window = accept | accept_before | tail;
+
+endmodule

@@ -13,6 +13,7 @@ status=0
 proofs=(
   "rx pass"
   "rx_hold_dropped fail ev_rx.sv hold_second"
+  "rx_close_dropped fail ev_rx.sv close_pending"
   "seq pass"
   "seq_state_dropped fail shot_seq.sv (state != IDLE)"
   "seq_sweep_dropped fail fuse_ctrl.sv sweep_busy_q"

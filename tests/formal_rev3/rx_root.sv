@@ -45,6 +45,45 @@ module rx_root (
     .fifo_overflow (fifo_overflow)
   );
 
+  // ev_clk rises at most once between two rises of clk. The capture counts
+  // are then far from wrapping while an edge of the window is pending.
+  logic clk_last;
+  logic ev_clk_last;
+  logic ev_clk_since;
+
+  initial begin
+    clk_last = 1'b0;
+    ev_clk_last = 1'b0;
+    ev_clk_since = 1'b0;
+  end
+
+  (* gclk *) logic step_clk;
+
+  always_ff @(posedge step_clk) begin
+    clk_last <= clk;
+    ev_clk_last <= ev_clk;
+    if (clk && !clk_last) begin
+      ev_clk_since <= 1'b0;
+    end else if (ev_clk && !ev_clk_last) begin
+      ev_clk_since <= 1'b1;
+    end
+  end
+
+  always_comb assume (!(ev_clk && !ev_clk_last && ev_clk_since && !(clk && !clk_last)));
+
+  // The ev_clk domain's reset comes from the datapath reset: asserted with
+  // it and released after it
+  logic ev_rst_last;
+
+  initial ev_rst_last = 1'b0;
+
+  always_ff @(posedge step_clk) begin
+    ev_rst_last <= ev_rst_n;
+  end
+
+  always_comb assume (dp_rst_n || !ev_rst_n);
+  always_comb assume (!(ev_rst_last && !ev_rst_n && dp_rst_n));
+
   reset_order u_reset_order (
     .clk        (clk),
     .core_rst_n (core_rst_n),
@@ -52,7 +91,7 @@ module rx_root (
   );
 
   // Core side registers of the receiver
-  localparam int WIDTH = 5 + 5 + 1 + 1 + 10 + 10 + 4 + 1 + 1 + 10 + 4 + 2 + 1;
+  localparam int WIDTH = 5 + 5 + 1 + 1 + 10 + 10 + 4 + 1 + 1 + 10 + 4 + 2 + 1 + 1 + 1 + 1 + 8 + 8 + 1 + 1 + 8 + 1;
 
   hold_check #(
     .WIDTH (WIDTH)
@@ -62,7 +101,9 @@ module rx_root (
     .enable (rx_clk_en_q),
     .state  ({u_ev_rx.read_bin, u_ev_rx.read_gray, u_ev_rx.hold_first, u_ev_rx.hold_second, u_ev_rx.hold_code0,
               u_ev_rx.hold_code1, u_ev_rx.hold_tag, event_valid, drop_idle, event_code, event_tag, u_ev_rx.lost_seen,
-              fifo_overflow})
+              fifo_overflow, u_ev_rx.accept_q, u_ev_rx.open_pending, u_ev_rx.close_pending, u_ev_rx.open_capture,
+              u_ev_rx.close_capture, u_ev_rx.open_settled, u_ev_rx.close_settled, u_ev_rx.hold_capture,
+              u_ev_rx.hold_accept})
   );
 
   // Pulses that the register file counts
@@ -73,12 +114,25 @@ module rx_root (
     .pulse  (drop_idle | fifo_overflow)
   );
 
-  // Events, which the accumulation units take as given
+  // Events, which the accumulation units take as given: only in a cycle
+  // after the window or its tail, and a backlog only within the tail
+  logic window;
+
+  window_tail u_window (
+    .clk     (clk),
+    .rst_n   (core_rst_n & dp_rst_n),
+    .accept  (accept),
+    .backlog (u_ev_rx.window_backlog),
+    .window  (window)
+  );
+
   pulse_check u_events (
     .clk    (clk),
     .rst_n  (core_rst_n),
-    .enable (accept),
+    .enable (window),
     .pulse  (event_valid)
   );
+
+  always_comb if (core_rst_n && dp_rst_n) assert (!u_ev_rx.window_backlog || u_window.tail);
 
 endmodule
