@@ -128,3 +128,37 @@ mutant-proofs:
 	  { echo "mutant-proofs FAIL"; exit 1; }
 
 .PHONY: signoff-scripts power-idle clock-tree-power idle-by-unit gate-share spare-distance fill-coverage clock-gates mutant-proofs
+
+# Hold of the held SPI words and of the request gates' enables against the
+# rise of spi_cs_n, through the clears of the frame registers, in functional
+# mode at three corners on the flow's parasitics of a final layout
+CS_RACE_DB       ?= $(PNR_DIR)/final.odb
+CS_RACE_SETTINGS ?= $(FLOW_SETTINGS)
+CS_RACE_SDC      ?= $(FUNC_SDC)
+CS_RACE_DIR      ?= $(OWN_CHECKS_DIR)/cs_race
+
+cs-race:
+	@test -f "$(CS_RACE_DB)" || { echo "cs-race FAIL: no layout $(CS_RACE_DB)"; exit 1; }
+	@rm -rf $(CS_RACE_DIR) && mkdir -p $(CS_RACE_DIR)
+	@NUM_CORES=$(PNR_THREADS) RESULTS_DIR=$(CS_RACE_DIR) INPUT_DB=$(CS_RACE_DB) SDC_FILE=$(CS_RACE_SDC) \
+	  FLOW_SETTINGS=$(CS_RACE_SETTINGS) REPORT_FILE=$(CS_RACE_DIR)/report.txt \
+	  $(PNR) -exit scripts/cs_race.tcl > $(CS_RACE_DIR)/cs_race.log 2>&1; \
+	status=$$?; \
+	if [ -f $(CS_RACE_DIR)/report.txt ]; then cat $(CS_RACE_DIR)/report.txt; else grep "^cs-race FAIL" $(CS_RACE_DIR)/cs_race.log; fi; \
+	grep -q "^cs-race PASS" $(CS_RACE_DIR)/cs_race.log && [ $$status -eq 0 ] || \
+	  { grep -q "^cs-race FAIL" $(CS_RACE_DIR)/cs_race.log || \
+	    { tail -n 20 $(CS_RACE_DIR)/cs_race.log; echo "cs-race FAIL: the check did not finish"; }; exit 1; }
+
+# The check on a written case, the ten-group layout with spi_cs_n rising
+# 5 ns ahead of the SPI clock edge, which must fail it with negative slack
+CS_RACE_CASE := tests/cases/cs_race
+
+cs-race-case:
+	@out=$$($(MAKE) --no-print-directory cs-race CS_RACE_SDC=$(CS_RACE_CASE)/func_cs_early.sdc \
+	  CS_RACE_DB=$(G10_PNR)/final.odb CS_RACE_SETTINGS=shingle10/settings.tcl CS_RACE_DIR=$(G10_OWN)/cs_race_case 2>&1); \
+	status=$$?; echo "$$out" | grep -v "^make" | sed 's/^/  /'; \
+	[ $$status -ne 0 ] && echo "$$out" | grep -q "^cs-race FAIL: negative hold slack" || \
+	  { echo "cs-race-case FAIL: spi_cs_n rising ahead of the edge passes the check"; exit 1; }
+	@echo "cs-race-case PASS: the early chip select fails the check"
+
+.PHONY: cs-race cs-race-case

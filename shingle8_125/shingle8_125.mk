@@ -148,7 +148,7 @@ g125-ir-maps:
 # in all five modes.
 G125_OWN     := $(G125_DIR)/own
 G125_SCRIPTS := bist-netlist reset-x power-idle clock-tree-power gate-share spare-distance fill-coverage clock-gates \
-  check_scan scan-shift g125-mutant-proofs g125-scan-enable-tree g125-check-plan
+  check_scan scan-shift g125-mutant-proofs g125-scan-enable-tree g125-check-plan g125-cs-race g125-port-faults
 
 g125-scripts: export CHECKS_DIR = $(G125_DIR)/checks
 g125-scripts: export OWN_CHECKS_DIR = $(G125_OWN)
@@ -253,3 +253,28 @@ g125-groups:
 	  GROUP_DIR=$(G125_DIR)/groups/signoff GROUP_LABEL="2.1 sign-off run"
 
 .PHONY: g125-groups
+
+# Chip-select race on release 2.0's final layout under the grade's
+# functional constraints
+g125-cs-race:
+	@$(MAKE) --no-print-directory cs-race CS_RACE_DB=$(G8_PNR)/final.odb CS_RACE_SETTINGS=shingle8_125/settings.tcl \
+	  CS_RACE_SDC=$(G125_SDC)/func.sdc CS_RACE_DIR=$(G125_OWN)/cs_race
+
+.PHONY: g125-cs-race
+
+# The port faults' tests on the grade's copy at its own clocks. The grade's
+# bench already has twelve runs, so its sign-off takes this one as an extra
+# bench for coverage and mutants only, and this run checks its verdict.
+G125_PORT_FAULTS := $(G125_DIR)/port_faults
+
+g125-port-faults: g125-src
+	@mkdir -p $(G125_PORT_FAULTS)
+	@python3 -c 'import json; d = json.load(open("$(G125_DESIGN)")); b = d["bench"]["files"]; print("\n".join(b[:1] + d["files"] + b[1:]))' \
+	  > $(G125_PORT_FAULTS)/bench.f
+	@$(MAKE) --no-print-directory listed-bench BENCH_LIST=$(G125_PORT_FAULTS)/bench.f BENCH_TOP=shingle_tb \
+	  BENCH_PLUSARGS="+test=port_faults +period_ns=8.0" > $(G125_PORT_FAULTS)/run.log 2>&1; \
+	grep "^NOTE\|^ERROR" $(G125_PORT_FAULTS)/run.log | head -n 8; \
+	[ "$$(grep '^BENCH ' $(G125_PORT_FAULTS)/run.log | tail -n 1)" = "BENCH PASS" ] && echo "g125-port-faults PASS" || \
+	  { echo "g125-port-faults FAIL: see $(G125_PORT_FAULTS)/run.log"; exit 1; }
+
+.PHONY: g125-port-faults

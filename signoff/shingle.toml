@@ -97,7 +97,7 @@ reason = "Gray-coded FIFO pointers and overflow count, and the SPI request and a
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_ev_rx.storage*"]
-reason = "FIFO words are read only behind the synchronized write pointer, so a word is stable for two ev_clk periods or more when the core takes it"
+reason = "FIFO words are read only behind the synchronized write pointer, 2 to 3 core cycles after the write (1 to 1.5 ev_clk periods with the bus at half of clk), and a word is written again only after the read pointer has passed it"
 
 [[crossing]]
 scheme = "qualified"

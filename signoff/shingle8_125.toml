@@ -20,6 +20,13 @@ gds = "$pnr_dir/shingle.gds"
 figure = "die_area_um2"
 max = 7485696
 
+# The port faults' tests run as a bench of their own, since the grade's
+# bench already has the twelve runs that one bench may have
+[[extra_bench]]
+top = "shingle_tb"
+files = ["build/g8_125/src/model/shingle_model_pkg.sv", "build/g8_125/src/tb/shingle_tb.sv"]
+plusargs = ["+test=port_faults"]
+
 # Pad cells are timed and simulated from the kit's I/O Liberty
 [[corner]]
 name = "slow_1p08V_125C"
@@ -91,11 +98,20 @@ from = ["rst_n"]
 modes = ["shift", "capture", "scan_enable"]
 reason = "test mode bypasses the reset synchronizers, and the tester changes rst_n only while the test clock is stopped"
 
+# The frame reset's release. Its assertion by spi_cs_n races edges 32 and 8
+# into the held words and the request gates, which the timer does not follow
+# through the clears; make cs-race times it at every corner.
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["u_core.u_spi_slave.*"]
-reason = "the SPI clock runs only during frames, so its frame logic is cleared asynchronously by rst_n or spi_cs_n high and released when spi_cs_n falls, half a clock before the first edge; the held write and read words are cleared by rst_n alone"
+to = ["u_core.u_spi_slave.edge_count*", "u_core.u_spi_slave.shift_q*", "u_core.u_spi_slave.miso_q", "u_core.u_spi_slave.frame_read", "u_core.u_spi_slave.frame_addr*", "u_core.u_spi_slave.u_ack_sync.*"]
+reason = "the SPI clock runs only during frames, so the frame logic is cleared asynchronously by rst_n or spi_cs_n high, and it is released when spi_cs_n falls, half a spi_sclk period before the first edge"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi_slave.wr_req_q", "u_core.u_spi_slave.wr_addr_q*", "u_core.u_spi_slave.wr_data_q*", "u_core.u_spi_slave.rd_req_q", "u_core.u_spi_slave.rd_addr_q*"]
+reason = "the held write and read words and the request toggles are cleared by rst_n alone, and rst_n is released before the first frame, whose spi_cs_n falls half a spi_sclk period before any edge reaches them"
 
 [[crossing]]
 scheme = "reset"
@@ -104,13 +120,13 @@ reason = "asynchronous assertion and synchronized release through a reset_sync i
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_ev_rx.write_gray", "u_core.u_ev_rx.read_gray", "u_core.u_ev_rx.lost_gray", "u_core.u_spi_slave.wr_req_q", "u_core.u_spi_slave.rd_req_q", "u_core.u_ctrl_regs.rd_ack_q"]
-reason = "Gray-coded FIFO pointers and overflow count, and the SPI request and acknowledge toggles, each through a two-flop synchronizer"
+from = ["u_core.u_ev_rx.write_gray", "u_core.u_ev_rx.read_gray", "u_core.u_ev_rx.lost_gray", "u_core.u_ev_rx.capture_gray", "u_core.u_ev_rx.resolved_gray", "u_core.u_spi_slave.wr_req_q", "u_core.u_spi_slave.rd_req_q", "u_core.u_ctrl_regs.rd_ack_q"]
+reason = "Gray-coded FIFO pointers, capture counts and overflow count, and the SPI request and acknowledge toggles, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_ev_rx.storage*"]
-reason = "FIFO words are read only behind the synchronized write pointer, so a word is stable for two ev_clk periods or more when the core takes it"
+reason = "FIFO words and their capture numbers are read only behind the synchronized write pointer, 2 to 3 core cycles after the write (1 to 1.5 ev_clk periods with the bus at half of clk), and a word is written again only after the read pointer has passed it"
 
 [[crossing]]
 scheme = "qualified"
