@@ -8,8 +8,8 @@ export PDK_ROOT FLOW_HOME
 # A step that fails leaves no result behind for the next make to take as done
 .DELETE_ON_ERROR:
 
-# Every result, from the committed files
-all: synth place picture check_plan equiv-synth equiv-placed early
+# Every part to its hand-off views, from the committed files
+all: g10-handoff g8-handoff g125-handoff g8r3-handoff
 
 # Chip GDS by open tools, ahead of the hand-off views that copy it
 include flow/gds.mk
@@ -26,23 +26,26 @@ include shingle8/function.mk
 include shingle8_125/shingle8_125.mk
 include shingle8_rev3/shingle8_rev3.mk
 include shingle8_rev3/checks.mk
+include shingle10/shingle10.mk
+include eco/port_tests.mk
 
 SIGNOFF_CORES ?= 4
 CI_DIR        := build/ci
 
-# Checks of every landing: shingle's and release 1.1's in this order, beside
-# them the derivative's, whose placed layout the speed grade's early check
-# then reads, with the revision's proofs and core bench, and beside both the
-# speed grade's bench followed by the revision's function checks and flow.
-# The package check then reads all four placed dies.
+# Checks of every landing, in three lanes: the ten-group part's, the eight-
+# group part's, whose placed layout the speed grade's early check then reads,
+# with the revision's proofs and core bench, and the speed grade's bench
+# followed by the revision's function checks and flow. The package check then
+# reads all four placed dies.
 ci: export SYNTH_THREADS = 4
 ci:
-	$(MAKE) --no-print-directory -j 3 ci-releases ci-derivative ci-grade
+	$(MAKE) --no-print-directory -j 3 ci-ten ci-derivative ci-grade
 	CHECKS_DIR=build/checks/ci-package scripts/run_checks.sh package-check
 
-ci-releases: export CHECKS_DIR = build/checks/ci
-ci-releases:
-	scripts/run_checks.sh signoff-function eco1-function unit eco1-unit-spi-regs flow-ci equiv-placed early-placed check_plan check-scan-placed scan-shift
+ci-ten: export CHECKS_DIR = build/checks/ci
+ci-ten:
+	scripts/run_checks.sh g10-function mends-before unit g10-unit-spi-regs g10-flow-ci g10-equiv-placed g10-early-placed \
+	  g10-check-plan-placed g10-check-scan-placed
 
 ci-derivative: export CHECKS_DIR = build/checks/ci-g8
 ci-derivative:
@@ -51,93 +54,80 @@ ci-derivative:
 
 ci-grade: export CHECKS_DIR = build/checks/ci-g125
 ci-grade:
-	scripts/run_checks.sh g125-function group-slack-case g8r3-function g8r3-flow-ci g8r3-equiv-placed g8r3-early-placed \
-	  g8r3-check-plan-placed g8r3-netlist-benches
+	scripts/run_checks.sh g125-function g125-port-faults group-slack-case g8r3-function g8r3-flow-ci g8r3-equiv-placed \
+	  g8r3-early-placed g8r3-check-plan-placed g8r3-netlist-benches
 
-# RTL and testbench
-signoff-function:
-	signoff run signoff/shingle.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
-
-# The release 1.1 RTL and bench, patched in a copy
-eco1-function: eco1-src
-	signoff run signoff/shingle_eco1.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/eco1-function
-
-# Synthesis through global placement. The stages stop at an untimed port or
-# endpoint, a constraint that matches nothing, an illegal macro or an
-# unconnected supply.
-flow-ci: $(PNR_DIR)/6_global_place.odb
-
-# Constraints of the globally placed design in every mode and corner
-early-placed: $(PNR_DIR)/6_global_place.def
-	signoff run signoff/shingle.toml -j $(SIGNOFF_CORES) --early $< --out $(CI_DIR)/early
-
-# Chains of the globally placed design
-check-scan-placed: $(PNR_DIR)/6_global_place.def
-	$(MAKE) --no-print-directory check_scan CHECK_DEF=$<
-
-# Constraints of the legally placed design
-early: $(PNR_DIR)/7_detail_place.def
-	signoff run signoff/shingle.toml -j $(SIGNOFF_CORES) --early $<
-
-# Sign-off: every result rebuilt to GDS, then the sign-off command and the
-# project's own checks on the final layouts of all six configurations.
-# Release 1.0 is rebuilt and held to its digests, the release 1.1 ECO is made
-# on its layout and held to its own, release 1.2 is cleaned up from 1.1 and
-# held to its digests, release 2.0, the derivative shingle8, is built to its
-# hand-off views and held to its digests, release 2.1, its speed grade
-# shingle8_125 on the same layout, gets its own views and is held to the
-# same digests, and release 2.2, the revision shingle8_rev3, is built to its
-# views and held to its own. The runs of 1.2, 2.0, 2.1 and 2.2 count the
-# kit's extra rules on one thread for most of their time. At most three
-# sign-off runs go at once, since four side by side outgrew the machine's
-# 47 GB and one was killed for memory, in three lanes of about the same
-# length: 1.0's run and then 1.1's with the releases' checks, 1.2's and then
-# 2.2's, and 2.0's and then 2.1's.
-SIGNOFF_OUT ?= build/signoff/shingle
-
+# Sign-off: every part rebuilt to GDS and its hand-off views, then the
+# sign-off command and the project's own checks on the final layouts of the
+# four configurations: the ten-group part shingle10, the eight-group part
+# shingle8, its speed grade shingle8_125 on the same layout, and the
+# revision shingle8_rev3. Each run counts the kit's extra rules on one thread
+# for most of its time. At most three go at once, since four side by side
+# outgrew the machine's 47 GB, in three lanes: the ten-group part's, the
+# eight-group part's and then its speed grade's, and the revision's.
 signoff: export SYNTH_THREADS = 8
 signoff:
-	scripts/run_checks.sh route gds handoff release1-rebuilt eco1 release11-rebuilt eco2 release12-rebuilt \
-	  g8-handoff release20-rebuilt g125-handoff release21-rebuilt g8r3-handoff release22-rebuilt
-	$(MAKE) --no-print-directory -j 3 signoff-release12-22 signoff-releases signoff-release20-21
+	scripts/run_checks.sh g10-handoff g8-handoff g125-handoff g8r3-handoff $(RELEASE_DIGEST_CHECKS)
+	$(MAKE) --no-print-directory -j 3 signoff-ten signoff-eight signoff-revision
 
-signoff-release12-22:
+signoff-ten: export CHECKS_DIR = build/checks/ten
+signoff-ten: export G10_SIGNOFF_CORES = 6
+signoff-ten:
+	scripts/run_checks.sh g10-signoff-run g10-scripts g10-readback
+
+signoff-eight:
 	status=0; \
-	$(MAKE) --no-print-directory signoff-release12 || status=1; \
-	$(MAKE) --no-print-directory signoff-release22 || status=1; \
+	$(MAKE) --no-print-directory signoff-eight-115 || status=1; \
+	$(MAKE) --no-print-directory signoff-eight-125 || status=1; \
 	exit $$status
 
-signoff-release20-21:
-	status=0; \
-	$(MAKE) --no-print-directory signoff-release20 || status=1; \
-	$(MAKE) --no-print-directory signoff-release21 || status=1; \
-	exit $$status
-
-signoff-release12: export CHECKS_DIR = build/checks/release12
-signoff-release12:
-	scripts/run_checks.sh eco2-signoff-run eco2-clock-gates
-
-signoff-releases:
-	scripts/run_checks.sh signoff-run eco1-signoff-run signoff-scripts check-scan-final scan-shift-final \
-	  eco1-scripts scan-enable-tree eco2-scripts
-
-signoff-release20: export CHECKS_DIR = build/checks/release20
-signoff-release20: export G8_SIGNOFF_CORES = 4
-signoff-release20:
+signoff-eight-115: export CHECKS_DIR = build/checks/eight
+signoff-eight-115: export G8_SIGNOFF_CORES = 4
+signoff-eight-115:
 	scripts/run_checks.sh g8-signoff-run g8-scripts g8-readback package-check-final
 
-signoff-release21: export CHECKS_DIR = build/checks/release21
-signoff-release21: export G125_SIGNOFF_CORES = 6
-signoff-release21:
+signoff-eight-125: export CHECKS_DIR = build/checks/eight-125
+signoff-eight-125: export G125_SIGNOFF_CORES = 6
+signoff-eight-125:
 	scripts/run_checks.sh g125-signoff-run g125-groups g125-scripts g125-readback
 
-signoff-release22: export CHECKS_DIR = build/checks/release22
-signoff-release22: export G8R3_SIGNOFF_CORES = 6
-signoff-release22:
+signoff-revision: export CHECKS_DIR = build/checks/revision
+signoff-revision: export G8R3_SIGNOFF_CORES = 6
+signoff-revision:
 	scripts/run_checks.sh g8r3-signoff-run g8r3-scripts g8r3-readback
+
+# Each bench test of the port mends fails on the part's sources without the
+# mends, with the tests' patch alone applied
+mends-before: g10-tests-before g8-tests-before g8r3-tests-before
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
 SIGNOFF_FLAGS ?=
+
+# Shared stages of every part's checks, with the part's flow variables:
+# synthesis through global placement, whose stages stop at an untimed port or
+# endpoint, a constraint that matches nothing, an illegal macro or an
+# unconnected supply, and the chains of the placed layout
+flow-ci: $(PNR_DIR)/6_global_place.odb
+
+check-scan-placed: $(PNR_DIR)/6_global_place.def
+	$(MAKE) --no-print-directory check_scan CHECK_DEF=$<
+
+# Releases 1.0 to 1.2 as they were signed off, kept outside CI and make
+# signoff: release 1.0's RTL and bench, release 1.1's patched copy, and the
+# constraints and sign-off run of release 1.0's layout
+signoff-function:
+	signoff run signoff/shingle.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
+
+eco1-function: eco1-src
+	signoff run signoff/shingle_eco1.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/eco1-function
+
+early-placed: $(PNR_DIR)/6_global_place.def
+	signoff run signoff/shingle.toml -j $(SIGNOFF_CORES) --early $< --out $(CI_DIR)/early
+
+early: $(PNR_DIR)/7_detail_place.def
+	signoff run signoff/shingle.toml -j $(SIGNOFF_CORES) --early $<
+
+SIGNOFF_OUT ?= build/signoff/shingle
 
 signoff-run:
 	signoff run signoff/shingle.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
@@ -148,4 +138,6 @@ check-scan-final: $(PNR_DIR)/final.def
 scan-shift-final: $(PNR_DIR)/final.v
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$<
 
-.PHONY: all ci ci-releases ci-derivative ci-grade eco1-function signoff signoff-release12 signoff-release12-22 signoff-release20-21 signoff-releases signoff-release20 signoff-release21 signoff-release22 signoff-run check-scan-final scan-shift-final signoff-function flow-ci early-placed early check-scan-placed
+.PHONY: all ci ci-ten ci-derivative ci-grade signoff signoff-ten signoff-eight signoff-eight-115 signoff-eight-125 \
+  signoff-revision mends-before flow-ci check-scan-placed signoff-function eco1-function early-placed early signoff-run \
+  check-scan-final scan-shift-final

@@ -1,13 +1,13 @@
-# One package for shingle, shingle8, its speed grade shingle8_125 and its
-# revision shingle8_rev3: the bond pad table of the two first layouts and the
-# check that every die shares one pad order. The speed grade's die is
-# release 2.0's layout.
+# One package for the ten-group chip shingle, shingle8, its speed grade
+# shingle8_125 and its revision shingle8_rev3: the bond pad table of the two
+# first layouts and the check that every die shares one pad order. The ten-
+# group die is the layout of build/g10, and the speed grade's die is shingle8's.
 
 PACKAGE_PYTHON ?= python3
 PACKAGE_OUT    ?= build/package
 
 # Table from the routed layouts
-PACKAGE_DEF   ?= build/pnr/final.def
+PACKAGE_DEF   ?= build/g10/pnr/final.def
 PACKAGE_DEF8  ?= build/g8/pnr/final.def
 PACKAGE_TABLE ?= doc/pad_table.rst
 
@@ -19,7 +19,7 @@ package-table:
 # The check runs on the placed layouts, and then with two east pads swapped
 # on each die after the first in turn, where it must name exactly those two
 # pads
-PACKAGE_CHECK_DEF    ?= build/pnr/6_global_place.def
+PACKAGE_CHECK_DEF    ?= build/g10/pnr/6_global_place.def
 PACKAGE_CHECK_DEF8   ?= build/g8/pnr/6_global_place.def
 PACKAGE_CHECK_DEF125 ?= $(PACKAGE_CHECK_DEF8)
 PACKAGE_CHECK_DEFR3  ?= build/g8r3/pnr/6_global_place.def
@@ -54,7 +54,7 @@ package-check:
 
 # The same check on the routed layouts
 package-check-final:
-	@$(MAKE) --no-print-directory package-check PACKAGE_CHECK_DEF=build/pnr/final.def PACKAGE_CHECK_DEF8=build/g8/pnr/final.def \
+	@$(MAKE) --no-print-directory package-check PACKAGE_CHECK_DEF=build/g10/pnr/final.def PACKAGE_CHECK_DEF8=build/g8/pnr/final.def \
 	  PACKAGE_CHECK_DEF125=build/g8/pnr/final.def PACKAGE_CHECK_DEFR3=build/g8r3/pnr/final.def
 
 # The swapped case, made again from the derivative's placed layout

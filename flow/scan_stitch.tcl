@@ -247,8 +247,23 @@ proc keep_apart {order} {
   for {set position 1} {$position < $size} {incr position} {
     if {![kept_apart [lindex $roots $position-1] [lindex $roots $position]]} continue
     set best {}
+    set candidates {}
     for {set other [expr {$position + 1}]} {$other < $size - 2} {incr other} {
-      if {$position < 2 && [dict exists $::first_stages [lindex $order $other 0]]} continue
+      lappend candidates $other
+    }
+
+    # Near the chain's end there may be no flop after it to trade with, so
+    # the flops before it are tried then
+    set earlier {}
+    for {set other 2} {$other < $position - 1} {incr other} {
+      lappend earlier $other
+    }
+    foreach other [concat $candidates [list later] $earlier] {
+      if {$other eq "later"} {
+        if {$best ne {}} break
+        continue
+      }
+      if {($position < 2 || $position >= $size - 2) && [dict exists $::first_stages [lindex $order $other 0]]} continue
       set trial_order $order
       set trial_roots $roots
       lset trial_order $position [lindex $order $other]

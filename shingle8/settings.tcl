@@ -15,9 +15,9 @@ set BUFFER_CHANNEL 150
 
 # That channel then holds spine cells too, and a single gcell over it kept
 # one track over after the repairs of global routing, on Metal3 under the
-# row adjustment. Metal5 keeps 10% back there instead of 15%, at about 7%
+# row adjustment. Metal5 keeps 5% back there instead of 15%, at about 8%
 # use over the die.
-set GRT_LAYER_ADJUSTMENTS {Metal4 0.15 Metal5 0.10}
+set GRT_LAYER_ADJUSTMENTS {Metal4 0.15 Metal5 0.05}
 
 # Supply pad links split below the slot width as the grid is built
 set PAD_LINK_SPLIT 1
@@ -28,3 +28,9 @@ set SCAN_ENABLE_SDC constraints/scan_enable.sdc
 # ev_clk and spi_sclk have no path between them but a scan hop, which the
 # first stitch made and functional mode then timed at -2.5 ns
 set SCAN_STITCH_APART {{ev_clk spi_sclk}}
+
+# Placement density a little under shingle's 0.55. The receiver's capture
+# numbers moved more cells into the mouth of the channel above fused buffer
+# 1, whose column at the buffer's east edge overflowed on Metal3 by up to 3
+# tracks a gcell with 10% of Metal5 held back and a density of 0.55.
+set PLACE_DENSITY 0.51

@@ -1,10 +1,12 @@
 # Derivative shingle8: the chip at GROUPS = 8 with ten SRAMs, built from a
 # patched copy of the sources. Release 1.1's RANK patch comes first, then the
-# top's group count. Every result goes under build/g8.
+# top's group count, the acceptance window by capture time, the BIST flags on
+# one stage and the bench's tests of both. Every result goes under build/g8.
 
 G8_DIR     := build/g8
 G8_SRC     := $(G8_DIR)/src
-G8_PATCHES := eco/rank_limit.patch shingle8/groups.patch
+G8_BASE_PATCHES := eco/rank_limit.patch shingle8/groups.patch
+G8_PATCHES := $(G8_BASE_PATCHES) eco/window_by_capture.patch eco/bist_flags.patch eco/port_tests.patch
 G8_DESIGN  := shingle8/design.json
 G8_SYNTH   := $(G8_DIR)/synth
 
@@ -138,7 +140,7 @@ g8-ir-maps:
 # parasitics. The clock gates are read in the scan enable mode too.
 G8_OWN     := $(G8_DIR)/own
 G8_SCRIPTS := bist-netlist reset-x power-idle clock-tree-power gate-share spare-distance fill-coverage clock-gates \
-  check_scan scan-shift g8-mutant-proofs g8-scan-enable-tree
+  check_scan scan-shift g8-mutant-proofs g8-scan-enable-tree g8-cs-race
 
 g8-scripts: export CHECKS_DIR = $(G8_DIR)/checks
 g8-scripts: export OWN_CHECKS_DIR = $(G8_OWN)
@@ -183,3 +185,10 @@ g8-signoff: g8-gds
 	scripts/run_checks.sh g8-signoff-run g8-scripts
 
 .PHONY: g8-signoff
+
+# Chip-select race on the derivative's final layout and flow parasitics
+g8-cs-race:
+	@$(MAKE) --no-print-directory cs-race CS_RACE_DB=$(G8_PNR)/final.odb CS_RACE_SETTINGS=shingle8/settings.tcl \
+	  CS_RACE_DIR=$(G8_OWN)/cs_race
+
+.PHONY: g8-cs-race

@@ -1,11 +1,12 @@
 # Revision shingle8_rev3 (release 2.2): the eight-group die with its clock
-# gating reworked for idle power. Its sources are release 2.0's patched copy
-# with one more patch on the RTL and the model; every result goes under
-# build/g8r3.
+# gating reworked for idle power. Its sources are the eight-group copy with
+# the low-power patch on the RTL and the model, then the acceptance window by
+# capture time in the revision's receiver and the bench's tests. Its BIST
+# flags already change on one stage. Every result goes under build/g8r3.
 
 G8R3_DIR     := build/g8r3
 G8R3_SRC     := $(G8R3_DIR)/src
-G8R3_PATCHES := $(G8_PATCHES) shingle8_rev3/low_power.patch
+G8R3_PATCHES := $(G8_BASE_PATCHES) shingle8_rev3/low_power.patch shingle8_rev3/window_by_capture.patch eco/port_tests.patch
 G8R3_DESIGN  := shingle8_rev3/design.json
 G8R3_SYNTH   := $(G8R3_DIR)/synth
 
@@ -176,7 +177,8 @@ g8r3-netlist-benches: g8r3-netlist-tb
 # its own settings, chain report and sign-off parasitics, and the idle power
 # by unit beside the clock network's parts
 G8R3_SCRIPTS := bist-netlist reset-x power-idle clock-tree-power idle-by-unit gate-share spare-distance fill-coverage \
-  clock-gates check_scan scan-shift g8r3-gate-proofs g8r3-mutant-proofs g8r3-scan-enable-tree g8r3-check-plan-layout
+  clock-gates check_scan scan-shift g8r3-gate-proofs g8r3-mutant-proofs g8r3-scan-enable-tree g8r3-check-plan-layout \
+  g8r3-cs-race
 
 g8r3-scripts: export CHECKS_DIR = $(G8R3_DIR)/checks
 g8r3-scripts: export OWN_CHECKS_DIR = $(G8R3_OWN)
@@ -208,3 +210,10 @@ g8r3-check-plan-layout:
 # its own checks and the read-back
 g8r3-signoff: g8r3-handoff
 	scripts/run_checks.sh g8r3-signoff-run g8r3-scripts g8r3-readback
+
+# Chip-select race on the revision's final layout and flow parasitics
+g8r3-cs-race:
+	@$(MAKE) --no-print-directory cs-race CS_RACE_DB=$(G8R3_PNR)/final.odb CS_RACE_SETTINGS=shingle8_rev3/settings.tcl \
+	  CS_RACE_DIR=$(G8R3_OWN)/cs_race
+
+.PHONY: g8r3-cs-race

@@ -1,0 +1,20 @@
+# Layout settings of shingle10 over those of shingle
+
+# Release 1.0's die, core, spine, channels and pad ring stay as they are.
+# The switches below are release 2.0's, which build into the new layout what
+# releases 1.1 and 1.2 added by ECO.
+
+# Supply pad links split below the slot width as the grid is built
+set PAD_LINK_SPLIT 1
+
+# scan_en timed in its own mode from the clock tree on
+set SCAN_ENABLE_SDC constraints/scan_enable.sdc
+
+# ev_clk and spi_sclk share no data, so a scan hop between their flops would
+# be the only path that functional mode times from one to the other
+set SCAN_STITCH_APART {{ev_clk spi_sclk}}
+
+# Placement density a little under shingle's 0.55. The receiver's capture
+# numbers and window edges filled the rows east of the spine, where Metal3
+# over the rows ran up to 13% over at global route.
+set PLACE_DENSITY 0.52
