@@ -410,3 +410,42 @@ revision's first full pass (runs 29 and 30).
      - One target: at most 8.0% of full load, which is 1.69 mW against release 2.0's full load. The check holds both, the unrounded share and the power.
      - ``make power-idle`` on the revision's final layout, with limits of 8.0% and 1.69 mW
      - closed: 0.871 mW and 4.33% of 20.108 mW on the routed layout (run 29)
+
+Four faults were found at the ports of the released parts, with input that
+the interface specification allows (run record Port mends). Each part that
+had one was laid out again with its mend.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 26 21 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - P1
+     - At ten groups an event captured just before the shot 16 later rises, its tag entry rewritten while the event waits in the FIFO, takes the new shot's group (up to about 45 ns before the rise with the FIFO empty).
+     - serious
+     - ``acc_front`` keeps the previous group of the rewritten tag, with the receiver's capture count a core cycle after shot_start rises as its limit (``eco/tag_reuse.patch``). At eight groups the entry is rewritten with the value it holds.
+     - bench ``+test=tag_reuse``, in ``+test=port_faults``; ``make g10-tests-before``, where it must fail
+     - closed: fails without the mend, passes with it (run 31)
+   * - P2
+     - STATUS reads neither BIST_BUSY nor BIST_DONE for one core cycle at the end of a run on the ten- and eight-group parts.
+     - moderate
+     - STATUS takes all four BIST flags from the register file's stage (``eco/bist_flags.patch``); the revision keeps them in mbist.
+     - bench ``+test=bist_flags``; ``make g10-tests-before`` and ``make g8-tests-before``
+     - closed: fails without the mend, passes with it (run 31)
+   * - P3
+     - A FIFO backlog moves the window's close by twice its depth, so with the bus 0.1% fast transfers captured 17 to 25 cycles before the close are dropped.
+     - serious
+     - The window is applied by capture number, and the fuse pass waits for the transfers captured before the close (``eco/window_by_capture.patch``, ``shingle8_rev3/window_by_capture.patch``).
+     - bench ``+test=window_backlog``; ``make mends-before`` on all three parts; ``make g8r3-gate-proofs`` for the revision's root
+     - closed: fails without the mend on every part, passes with it, proofs as expected (run 31)
+   * - P4
+     - spi_cs_n rising 0 ns after edge 32 clears the frame registers that the held words load from, a race that timing did not follow and that the crossing list waived.
+     - moderate
+     - ``make cs-race`` times hold through the clears at every corner, on every part's final layout; the crossing entry is narrowed to the frame reset's release.
+     - ``make cs-race`` in each part's own checks; ``make cs-race-case``, where it must fail
+     - closed: met on every layout, least +0.572 ns at fast on the revision (run 31)

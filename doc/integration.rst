@@ -899,7 +899,7 @@ Which part to take
      - 125 MHz
      - up to 62.5 MHz
 
-The event bus may run at any rate up to half of clk, since the core reads
+The event bus runs without loss at any rate up to half of clk, since the core reads
 the FIFO once a core cycle. A module with a 57.5 MHz sensor gains from the
 faster grade only the shorter fuse pass and frame: the pass of 519 cycles
 takes 4.15 us at 125 MHz against 4.51 us, and a frame 16.5 us against
@@ -1120,6 +1120,50 @@ estimates wherever they are quoted:
 * The margins of the macro read paths under Sizes and margins in the
   Shingle-LHF specification come from the macros' Liberty model.
 * The output pad figures come from the kit's I/O Liberty tables.
+
+The releases with the port mends
+================================
+
+Releases 1.3, 2.3, 2.4 and 2.5 carry the mends of four faults at the ports
+(run record Port mends): the acceptance window applied by the capture of
+each transfer, whatever the FIFO holds, the group of an event taken by its
+own shot at ten groups, the four BIST flags of STATUS changing in one cycle,
+and the chip-select race at edges 32 and 8 timed and met. Their pads, ports,
+clocks, modes, budgets, register map and dies are those of the parts they
+replace, so a module built for one takes its successor unchanged. The fuse
+pass waits for transfers that were captured inside the window and still
+queue after it closes, so with the bus faster than half of clk a pass can
+start up to about 40 core cycles later than the 8 cycles after acceptance
+that the specification gives for an empty FIFO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - part
+     - release
+     - replaces
+   * - shots over ten groups
+     - ``shingle10``, the ten-group chip laid out anew
+     - 1.3
+     - 1.2
+   * - shots over eight groups, bus up to 57.5 MHz
+     - ``shingle8``
+     - 2.3
+     - 2.0
+   * - shots over eight groups, bus up to 62.5 MHz at 125 MHz
+     - ``shingle8_125``, 2.3's silicon
+     - 2.4
+     - 2.1
+   * - eight groups where idle power matters
+     - ``shingle8_rev3``
+     - 2.5
+     - 2.2
+
+INFO reads as on the parts they replace (0x020A, 0x0208 and 0x0308), so the
+part marking alone tells a mended part from the release before it. The
+hand-off views are in ``build/g10/handoff/`` for 1.3 and in the folders of
+the eight-group parts as before.
 
 Open items
 ==========

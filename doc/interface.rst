@@ -133,25 +133,34 @@ Code 1023 means no hit and carries no event, so a transfer carries 0, 1 or 2
 events, and code 0 is taken before code 1. A transfer with both codes at 1023 is
 not stored and never counts as lost. The shot tag of an event is the index of its
 shot among all shot_start pulses since ``rst_n`` was released, counted from 0,
-modulo 16. The first shot after reset has tag 0. The soft reset never resets this
+modulo 16. The first shot after reset has tag 0. An event whose tag no shot since
+``rst_n`` has used goes to group 0. The soft reset never resets this
 count, because the sensor counts the same pulses. Every event of a shot must reach
 the pads before the shot_start of the shot 16 later rises, since that shot reuses
-the tag.
+the tag. An event captured before that rise takes the group of its own shot,
+however long it waits in the FIFO. The events of a shot captured within one core
+cycle after its own shot_start rises may take the group of the shot 16 before.
 
-An event is accumulated if the chip takes it while the pixel's acceptance window
-is open. The window opens with the pixel's first shot and closes DRAIN core cycles
-after the start of its last shot. The chip takes the first event of a transfer
-about 43 to 52 ns after the ev_clk edge that captures it when the FIFO is empty,
-and this delay grows with the FIFO's fill. A transfer that reaches the pads within
-16 core cycles of either end of the window may therefore fall on either side.
-Events taken outside the window are dropped and counted in DROP_IDLE. This
+An event is accumulated if the ev_clk edge that captures it comes while the
+pixel's acceptance window is open. The window opens as shot_start of the pixel's
+first shot rises at the pad and closes DRAIN core cycles after shot_start of its
+last shot rises. The chip takes the
+first event of a transfer about 43 to 52 ns after the ev_clk edge that captures
+it when the FIFO is empty, and up to 2 core cycles later for each transfer queued ahead
+of it, but the window is applied by the capture, whatever the FIFO's fill. A
+transfer that reaches the pads within 16 core cycles of either end of the window
+may fall on either side. The fuse pass waits until the transfers captured inside
+the window have left the FIFO. Events outside the window are dropped and counted
+in DROP_IDLE. This
 includes events between pixels, during the clear sweep and during a fuse pass.
 Events whose bin becomes negative when the group's dither is removed are dropped
 and counted in DROP_NEG.
 
 The FIFO holds 16 transfers. A transfer that arrives while it is full is lost,
 counted in FIFO_OVF, and sets bit 0 of the current pixel's status. Every lost
-transfer is counted, including losses on consecutive ev_clk edges. While the
+transfer is counted, including losses on consecutive ev_clk edges, as long as
+ev_clk is slower than clk. ev_clk may run faster than half of clk, and transfers
+that then arrive at a full FIFO are lost and counted. While the
 ev_clk domain is in reset (``rst_n`` low, the soft reset, or BIST) the FIFO is
 empty and transfers are ignored and not counted. Once STATUS.DP_IN_RESET reads 0,
 every transfer is taken.
@@ -258,7 +267,8 @@ is 0 whenever it carries no read data, in write frames and while spi_cs_n is hig
 
 spi_cs_n must fall at least half a spi_sclk period before edge 1, and between
 frames it must stay high for at least one spi_sclk period (40 ns). Edges after
-edge 32 are ignored until spi_cs_n rises.
+edge 32 are ignored until spi_cs_n rises. clk must run at least twice as fast as
+spi_sclk, so that a read's data is ready at edge 16.
 
 A write is committed at edge 32 and reaches its register within 6 core cycles.
 spi_cs_n may rise right after edge 32 without losing the write. A frame that ends
@@ -330,7 +340,7 @@ bits of STATUS show datapath state and follow the datapath reset.
      - STATUS
      - RO
      -
-     - [0] SWEEP_BUSY, [1] BIST_BUSY, [2] BIST_DONE, [3] BIST_FAIL, [4] BIST_REFUSED, [5] PIXEL_ACTIVE, [6] FUSE_BUSY, [7] FRAME_BUSY, [8] DP_IN_RESET. SWEEP_BUSY is 1 while the datapath is in reset and during the clear sweep that follows. BIST_DONE and BIST_FAIL (any macro failed) hold until the next accepted BIST start. BIST_REFUSED is set by a refused start and holds until the next accepted one.
+     - [0] SWEEP_BUSY, [1] BIST_BUSY, [2] BIST_DONE, [3] BIST_FAIL, [4] BIST_REFUSED, [5] PIXEL_ACTIVE, [6] FUSE_BUSY, [7] FRAME_BUSY, [8] DP_IN_RESET. SWEEP_BUSY is 1 while the datapath is in reset and during the clear sweep that follows. BIST_DONE and BIST_FAIL (any macro failed) hold until the next accepted BIST start. BIST_REFUSED is set by a refused start and holds until the next accepted one. PIXEL_ACTIVE is 1 from a pixel's start to the end of its fuse pass, FUSE_BUSY during the fuse pass, and FRAME_BUSY while a frame is sent.
    * - 0x05
      - BIST_FAIL_MAP
      - RO
@@ -350,12 +360,12 @@ bits of STATUS show datapath state and follow the datapath reset.
      - DRAIN
      - RW
      - 256
-     - Core cycles from the start of the last shot to the end of the acceptance window. 0 acts as 1.
+     - Core cycles from the start of the last shot to the end of the acceptance window. 0 reads back as 0 and acts as 1.
    * - 0x0B
      - DITHER_MAX
      - RW
      - 9 (GROUPS - 1)
-     - [3:0] largest dither in out_clk periods. Values below GROUPS - 1 are stored as GROUPS - 1.
+     - [3:0] largest dither in out_clk periods. Values below GROUPS - 1 are stored as GROUPS - 1. Bits 15:4 of a write are ignored, and the field is then clamped.
    * - 0x0C
      - BINS_PER_TICK
      - RW
@@ -365,7 +375,7 @@ bits of STATUS show datapath state and follow the datapath reset.
      - RANK
      - RW
      - 4 ((GROUPS - 1) / 2)
-     - [3:0] position kept by the fuser, 0 for the smallest. Values above (GROUPS - 1) / 2 are stored as (GROUPS - 1) / 2, so a write of 15 reads back 4 at GROUPS = 10. Release 1.0 kept any value up to GROUPS - 1 and stored GROUPS or more as GROUPS - 1, so there a write of 15 reads back 9.
+     - [3:0] position kept by the fuser, 0 for the smallest. Values above (GROUPS - 1) / 2 are stored as (GROUPS - 1) / 2, so a write of 15 reads back 4 at GROUPS = 10. Bits 15:4 of a write are ignored, and the field is then clamped. Release 1.0 kept any value up to GROUPS - 1 and stored GROUPS or more as GROUPS - 1, so there a write of 15 reads back 9.
    * - 0x0E
      - MIN_SEP
      - RW
@@ -375,7 +385,7 @@ bits of STATUS show datapath state and follow the datapath reset.
      - USABLE_LIMIT
      - RO
      - 1023
-     - [9:0] first bin beyond the usable range of the current or last pixel, computed at its start as the Shingle-LHF specification gives under Event path. It reads 1023 before the first pixel and from every entry into datapath reset until the next pixel start.
+     - [9:0] first bin beyond the usable range of the current or last pixel, computed at its start as the Shingle-LHF specification gives under Event path. It takes the new value before the pixel's first shot_start rises. It reads 1023 before the first pixel and from every entry into datapath reset until the next pixel start.
    * - 0x10
      - EVENTS_LO
      - RO
@@ -448,8 +458,11 @@ BIST
 CMD.BIST_START is accepted only while CTRL.SOFT_RESET is 1 and BIST is idle. An
 accepted start clears BIST_DONE, BIST_FAIL, BIST_REFUSED and BIST_FAIL_MAP and
 sets BIST_BUSY. A run takes 10,255 core cycles from the accepted start to
-BIST_DONE, and BIST_BUSY falls at its end. A start at any other time, a run in
-progress included, is refused and sets BIST_REFUSED.
+BIST_DONE, and BIST_BUSY falls in the cycle that BIST_DONE rises. The four flags
+in STATUS change in the same cycle at an accepted start and at the end of a run,
+so a read never shows BIST_BUSY and BIST_DONE both at 0 after an accepted start
+until BIST_DONE is set. A start at any other time, a run in progress included, is
+refused and sets BIST_REFUSED.
 
 Resets seen from outside
 ========================
@@ -509,9 +522,9 @@ Where requests meet
    * - Events while RUN is 0, between pixels or during the clear sweep
      - Dropped and counted in DROP_IDLE.
    * - A pixel ready to start while no fused buffer is free
-     - The pixel waits before its first shot, counts once in STALLS and has status bit 3 set. A fuse pass therefore always finds a free buffer.
-   * - An event whose tag entry is rewritten in the same cycle
-     - Cannot occur while the sensor keeps the 16-shot rule of the event bus. Otherwise the group taken is either one.
+     - The pixel waits before its first shot, counts once in STALLS and has status bit 3 set. A fuse pass therefore always finds a free buffer. It has not started, so clearing RUN while it waits cancels it, and its wait still counts in STALLS.
+   * - An event captured within one core cycle after the shot_start that reuses its tag
+     - The group taken is that of its own shot or of the shot 16 before. Every earlier event takes its own shot's group.
    * - SPI access during the soft reset or BIST
      - Served normally, and the registers are not reset.
    * - BIST_START while SOFT_RESET is 0
@@ -628,7 +641,7 @@ and every other count stays.
    * - first event of a transfer taken, FIFO empty, outside the accept window
      - about 52 to 61 ns after the capturing ev_clk edge
      - about 43 to 52 ns
-   * - STATUS.BIST_REFUSED after a refused start, BIST_DONE and BIST_REFUSED cleared by an accepted one
+   * - STATUS's four BIST flags, at a refused start, an accepted start and the end of a run
      - 1 core cycle earlier than on ``shingle8``
      - as given above
 

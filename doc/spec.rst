@@ -48,11 +48,13 @@ start. A pixel runs as follows:
    the dithers of earlier pixels.
 2. Shot k (k from 0 to SHOTS - 1) belongs to group k mod GROUPS. The first shot
    is requested 4 cycles after the draw and the others every SHOT_PERIOD core
-   cycles. Events are accepted from the request of the first shot until DRAIN
-   core cycles after the request of the last one.
-3. Acceptance then ends, and 8 cycles later the fuse pass starts. The last
-   accepted event needs 6 of them to pass the receiver's output register, the
-   three stages of ``acc_front`` and the read, capture and write of its bank.
+   cycles. Events captured from the request of the first shot until DRAIN core
+   cycles after the request of the last one are accepted.
+3. Acceptance then ends. Once the receiver holds no transfer captured before
+   that, 8 cycles later the fuse pass starts. The last accepted event needs 6 of
+   them to pass the receiver's output register, the three stages of
+   ``acc_front`` and the read, capture and write of its bank. With the FIFO
+   empty at the end of acceptance the pass starts 8 cycles after it.
 4. The end of the pass ends the pixel. The pixel number advances, and the next
    pixel may start in the following cycle.
 
@@ -78,6 +80,15 @@ shot_start register itself, so the count always equals the number of pulses that
 the sensor has seen. A table entry is written before any event of its shot can
 reach the realign stage, and it is rewritten 16 shots later.
 
+Events of the shot before may then still wait in the FIFO, so ``acc_front``
+keeps the entry's previous group. It takes it in the first cycle of the pulse,
+with the receiver's capture count a core cycle after shot_start rises as its
+limit, and an event of that tag whose capture number is not after the limit
+takes the previous group. The limit is dropped once 128 more transfers have
+been captured. At GROUPS = 8 shot k + 16 is in shot k's group, so the entry is
+rewritten with the value it holds, and the eight-group parts keep no previous
+group.
+
 The shot count and the table are reset by rst_n alone, and the two output
 registers by the output clock domain reset (see Resets). A soft reset cannot put
 the two dies out of step, because a shot_start pulse that has begun finishes at
@@ -97,8 +108,21 @@ the core side the receiver unpacks every transfer into its events, code 0 first,
 and skips a no-hit code. The first event of a transfer leaves the receiver at the
 fourth core clock edge after the FIFO write, about 43 to 52 ns after capture. The
 receiver delivers an event every core cycle, with no gaps, as long as the FIFO is
-not empty. Events that it takes while acceptance is off are dropped and counted in
-DROP_IDLE.
+not empty. A transfer queued behind others leaves up to 2 core cycles later for
+each, so the acceptance window is applied by capture, not by when an event
+leaves. Each valid transfer advances an 8-bit capture count at the ev_clk edge
+that captures it, and its FIFO word keeps that number. The count crosses into
+the core through Gray code and two-flop synchronizers, together with a second
+count of the transfers already stored, lost or found empty. When acceptance
+starts or ends, the receiver takes the crossed capture count of the next cycle
+as the edge's limit, so the limit lies within two core cycles of the pads' time
+of that edge. A word whose number is not after the limit of a pending start is
+dropped, and one whose number is not after the limit of a pending end is
+accepted. An edge stays pending until every transfer captured before it has
+left the FIFO and the unpack stage, at most about 40 core cycles, and while an
+end is pending the sequencer holds the fuse pass back. Half the count's range
+covers that with ev_clk up to three times as fast as clk. Events dropped this
+way are counted in DROP_IDLE.
 
 A transfer that arrives while the FIFO is full is lost and counted in FIFO_OVF.
 Each loss steps a 2-bit Gray count in the ev_clk domain, and the core counts the
