@@ -65,6 +65,8 @@ ci-grade:
 # for most of its time. At most three go at once, since four side by side
 # outgrew the machine's 47 GB, in three lanes: the ten-group part's, the
 # eight-group part's and then its speed grade's, and the revision's.
+RELEASE_DIGEST_CHECKS := release13-rebuilt release23-rebuilt release24-rebuilt release25-rebuilt
+
 signoff: export SYNTH_THREADS = 8
 signoff:
 	scripts/run_checks.sh g10-handoff g8-handoff g125-handoff g8r3-handoff $(RELEASE_DIGEST_CHECKS)

@@ -88,16 +88,13 @@ g10-readback:
 
 .PHONY: g10-handoff g10-readback
 
-# The layout as rebuilt here against a release's digests, once a release
-# holds it, for example G10_RELEASE=3.0 for eco/release-3.0.sha256
-G10_RELEASE ?=
-G10_DIGESTS ?= eco/release-$(G10_RELEASE).sha256
+# Release 1.3 as rebuilt here against its digests
+RELEASE13_DIGESTS := eco/release-1.3.sha256
 
-g10-rebuilt:
-	@test -n "$(G10_RELEASE)" || { echo "$@ FAIL: name the release, for example G10_RELEASE=3.0"; exit 1; }
-	$(call release_rebuilt,$(G10_DIGESTS),$(G10_RELEASE))
+release13-rebuilt:
+	$(call release_rebuilt,$(RELEASE13_DIGESTS),1.3)
 
-.PHONY: g10-rebuilt
+.PHONY: release13-rebuilt
 
 # Checks of every landing: synthesis through global placement, whose stages
 # stop at an untimed port or endpoint, a constraint that matches nothing, an

@@ -192,3 +192,12 @@ g8-cs-race:
 	  CS_RACE_DIR=$(G8_OWN)/cs_race
 
 .PHONY: g8-cs-race
+
+# Release 2.3, the layout with the port mends, as rebuilt here against its
+# digests. Release 2.0's digests hold at commit 4b61f86.
+RELEASE23_DIGESTS := eco/release-2.3.sha256
+
+release23-rebuilt:
+	$(call release_rebuilt,$(RELEASE23_DIGESTS),2.3)
+
+.PHONY: release23-rebuilt

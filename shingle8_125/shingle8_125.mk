@@ -278,3 +278,11 @@ g125-port-faults: g125-src
 	  { echo "g125-port-faults FAIL: see $(G125_PORT_FAULTS)/run.log"; exit 1; }
 
 .PHONY: g125-port-faults
+
+# Release 2.4, the grade on release 2.3's layout, against its digests
+RELEASE24_DIGESTS := eco/release-2.4.sha256
+
+release24-rebuilt:
+	$(call release_rebuilt,$(RELEASE24_DIGESTS),2.4)
+
+.PHONY: release24-rebuilt

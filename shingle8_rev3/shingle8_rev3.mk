@@ -217,3 +217,12 @@ g8r3-cs-race:
 	  CS_RACE_DIR=$(G8R3_OWN)/cs_race
 
 .PHONY: g8r3-cs-race
+
+# Release 2.5, the revision with the window by capture, against its digests.
+# Release 2.2's digests hold at commit 4b61f86.
+RELEASE25_DIGESTS := eco/release-2.5.sha256
+
+release25-rebuilt:
+	$(call release_rebuilt,$(RELEASE25_DIGESTS),2.5)
+
+.PHONY: release25-rebuilt
