@@ -50,54 +50,71 @@ shingle-eco2,setup_slack_ns,0.673885
 shingle-eco2,synth_cells,20042
 shingle-eco2,timed_endpoints,74743
 shingle-eco2,wire_length_um,2.52843e+06
+shingle10,bench_event_rate_meps,115.002
+shingle10,bench_fuse_cycles,519
+shingle10,bench_power_window_end_ns,136611
+shingle10,bench_power_window_start_ns,132108
+shingle10,cell_area_um2,538483
+shingle10,core_area_um2,3.85255e+06
+shingle10,die_area_um2,7.7745e+06
+shingle10,excepted_endpoints,27236
+shingle10,exceptions,17
+shingle10,hold_slack_ns,0.072897
+shingle10,max_delays_ns,8.695
+shingle10,period_ns,8.695
+shingle10,power_mw,123.365
+shingle10,setup_slack_ns,0.530233
+shingle10,synth_cells,20714
+shingle10,timed_endpoints,78753
+shingle10,wire_length_um,2.53108e+06
 shingle8,bench_event_rate_meps,115.002
 shingle8,bench_fuse_cycles,519
 shingle8,bench_power_window_end_ns,136376
 shingle8,bench_power_window_start_ns,131873
-shingle8,cell_area_um2,444397
+shingle8,cell_area_um2,459573
 shingle8,core_area_um2,3.18264e+06
 shingle8,die_area_um2,7.4857e+06
-shingle8,excepted_endpoints,23088
+shingle8,excepted_endpoints,24574
 shingle8,exceptions,17
-shingle8,hold_slack_ns,0.069892
+shingle8,hold_slack_ns,0.040824
 shingle8,max_delays_ns,8.695
 shingle8,period_ns,8.695
-shingle8,power_mw,101.67
-shingle8,setup_slack_ns,1.02291
-shingle8,synth_cells,15838
-shingle8,timed_endpoints,66357
-shingle8,wire_length_um,2.05562e+06
+shingle8,power_mw,102.256
+shingle8,setup_slack_ns,0.782202
+shingle8,synth_cells,16359
+shingle8,timed_endpoints,69821
+shingle8,wire_length_um,2.25809e+06
 shingle8_125,bench_event_rate_meps,125
 shingle8_125,bench_fuse_cycles,519
 shingle8_125,bench_power_window_end_ns,126644
 shingle8_125,bench_power_window_start_ns,122500
-shingle8_125,cell_area_um2,444397
+shingle8_125,cell_area_um2,459573
 shingle8_125,core_area_um2,3.18264e+06
 shingle8_125,die_area_um2,7.4857e+06
-shingle8_125,excepted_endpoints,23088
+shingle8_125,excepted_endpoints,24574
 shingle8_125,exceptions,17
-shingle8_125,hold_slack_ns,0.069892
+shingle8_125,hold_slack_ns,0.040824
 shingle8_125,max_delays_ns,8
 shingle8_125,period_ns,8
-shingle8_125,power_mw,110.467
-shingle8_125,setup_slack_ns,0.34891
-shingle8_125,synth_cells,15838
-shingle8_125,timed_endpoints,66357
-shingle8_125,wire_length_um,2.05562e+06
+shingle8_125,power_mw,111.105
+shingle8_125,setup_slack_ns,0.108202
+shingle8_125,synth_cells,16359
+shingle8_125,timed_endpoints,69821
+shingle8_125,wire_length_um,2.25809e+06
 shingle8_rev3,bench_event_rate_meps,115.002
 shingle8_rev3,bench_fuse_cycles,519
 shingle8_rev3,bench_power_window_end_ns,136394
 shingle8_rev3,bench_power_window_start_ns,131891
-shingle8_rev3,cell_area_um2,440926
+shingle8_rev3,cell_area_um2,464096
 shingle8_rev3,core_area_um2,3.18264e+06
 shingle8_rev3,die_area_um2,7.4857e+06
-shingle8_rev3,excepted_endpoints,22928
+shingle8_rev3,excepted_endpoints,24616
 shingle8_rev3,exceptions,17
-shingle8_rev3,hold_slack_ns,0.037499
+shingle8_rev3,hold_slack_ns,0.048139
 shingle8_rev3,max_delays_ns,8.695
 shingle8_rev3,period_ns,8.695
-shingle8_rev3,power_mw,100.462
-shingle8_rev3,setup_slack_ns,0.940682
-shingle8_rev3,synth_cells,15885
-shingle8_rev3,timed_endpoints,66375
-shingle8_rev3,wire_length_um,2.10168e+06
+shingle8_rev3,power_mw,101.13
+shingle8_rev3,setup_slack_ns,0.965716
+shingle8_rev3,synth_cells,16400
+shingle8_rev3,timed_endpoints,69823
+shingle8_rev3,wire_length_um,2.22665e+06

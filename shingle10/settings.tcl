@@ -14,7 +14,7 @@ set SCAN_ENABLE_SDC constraints/scan_enable.sdc
 # be the only path that functional mode times from one to the other
 set SCAN_STITCH_APART {{ev_clk spi_sclk}}
 
-# Placement density a little under shingle's 0.55. The receiver's capture
-# numbers and window edges filled the rows east of the spine, where Metal3
-# over the rows ran up to 13% over at global route.
+# Placement density a little under shingle's 0.55. With the receiver's
+# capture numbers, global routing left one Metal3 track over after its
+# repairs, east of the spine above the fused buffers.
 set PLACE_DENSITY 0.52
