@@ -300,3 +300,21 @@ mode unless the record says otherwise.
      - 0 edges
      - 0 counted, extra rules too
      - 57% of its core
+   * - 31 port mends
+     - 5278756
+     - the three port faults mended and tested, the chip-select race timed, each part laid out once more
+     - +0.424 to +0.838 (flow)
+     - 0
+     - +0.045 to +0.069 (flow)
+     - 0 edges
+     - not run
+     - 57% of its core
+   * - 32 first full passes with the mends
+     - 12544a8
+     - shingle10, shingle8, shingle8_125 and shingle8_rev3 signed off with the extra rules counted and their figures recorded, own checks, views read back, package check
+     - +0.530 / +0.782 / +0.108 / +0.966
+     - 0
+     - +0.073 / +0.041 / +0.041 / +0.048
+     - 0 edges
+     - 0 counted, extra rules too
+     - 57% of its core
