@@ -51,7 +51,7 @@ run, on its parasitics.
    * - idle share (``make power-idle``)
      - 11.3%
      - 14.2%
-     - see ``make g125-scripts``
+     - 14.1% at 8.0 ns
      - 5.21% (1.106 mW)
 
 The own checks passed on every part: BIST on every macro with the fail maps

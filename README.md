@@ -64,9 +64,9 @@ configurations and the release runs are still to run.
 | hold, every mode and corner | met | +0.073 ns (fast) | +0.041 ns (fast) | +0.041 ns (fast) | +0.048 ns (fast) | sign-off slack |
 | scan_en against the 25 MHz test clock, input 0 to 18 ns | met | hold +1.012 ns (slow), +0.382 ns (fast) | hold +1.432 ns (slow), +0.527 ns (fast) | 2.3's wires | hold +1.293 ns (slow), +0.497 ns (fast) | sign-off mode `scan_enable`, `make scan-enable-tree` |
 | static IR drop at the workload power, VDD and VSS | at most 1.6% | 1.08%, 0.98% at 123.4 mW | 1.01%, 0.87% at 102.3 mW | 1.09%, 0.94% at 111.1 mW | 1.00%, 0.87% at 101.1 mW, its goal of 101.7 | sign-off ir |
-| idle standard-cell power against full load | at most 15% | 11.3% (2.918 of 25.813 mW) | 14.2% (3.124 of 22.077 mW) | in `make g125-scripts` | 5.21% (1.106 of 21.231 mW), its own limits of 8.0% and 1.69 mW | `make power-idle` |
+| idle standard-cell power against full load | at most 15% | 11.3% (2.918 of 25.813 mW) | 14.2% (3.124 of 22.077 mW) | 14.1% at 8.0 ns (3.389 of 23.990 mW) | 5.21% (1.106 of 21.231 mW), its own limits of 8.0% and 1.69 mW | `make power-idle` |
 | flops behind clock gates | at least 95% | 96.1% | 95.6% | 2.3's | 97.7% | `make gate-share` |
-| root clock gate enables | at least 10% of the period in hand | 74.1% (func) | 72.4% (func) | in `make g125-scripts` | 63.9% (func, `u_seq_cg`) | `make clock-gates` |
+| root clock gate enables | at least 10% of the period in hand | 74.1% (func) | 72.4% (func) | 70.3% (func, 5.623 ns of 8.0) | 63.9% (func, `u_seq_cg`) | `make clock-gates` |
 | spare-cell group from every flop | at most 150 um | 127.6 um | 127.7 um | 2.3's | 126.6 um | `make spare-distance` |
 | eight scan chains balanced | within 5% | 535 to 536 flops | 478 to 479 flops | 2.3's | 478 flops each | `make check_scan` |
 | scan shift, BIST on every macro, no unknown after reset, final netlist | passes | passes; fail map names the injected faults | passes | passes at 8.0 ns | passes | `make scan-shift`, `make bist-netlist`, `make reset-x` |
@@ -77,7 +77,7 @@ configurations and the release runs are still to run.
 | RTL against the final netlist | every register | 4,276 of 4,276 | 3,817 of 3,817 | 3,817 of 3,817 | 3,816 of 3,816 | sign-off rtl |
 | coverage, lines and branches | at least 90% | 99.5%, 99.2% | 99.4%, 99.2% | 99.4%, 99.2% | 99.4%, 98.8% | sign-off coverage |
 | mutants caught, all and control | 85%, 70% | 90%, 95% | 90%, 95% | 90%, 95% | 90%, 90% | sign-off mutants |
-| hand-off views read back, LEF against GDS | within 20 ps, agree | passes | passes | in `make g125-readback` | passes | `make g10-readback` and the like |
+| hand-off views read back, LEF against GDS | within 20 ps, agree | passes | passes | passes | passes | `make g10-readback` and the like |
 | one pad order on every die | same pads, sides and order | agrees | agrees | 2.3's die | agrees | `make package-check-final` |
 
 ## Releases
