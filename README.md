@@ -157,7 +157,8 @@ Open and known:
 
 ## Building and testing
 
-The test command is `make ci` (run by `.ci/run`, about 20 minutes). In three
+The test command is `make ci` (run by `.ci/run`, about 30 minutes: 28 min 35 s
+on a clean clone of commit 12544a8 in an empty environment). In three
 lanes it runs the ten-group part's sign-off function checks (lock, design,
 bench, coverage and mutants), the port faults' tests on each part without its
 mends (`make mends-before`), the unit benches, release 1.1's register file
