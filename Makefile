@@ -98,9 +98,9 @@ signoff-revision: export G8R3_SIGNOFF_CORES = 6
 signoff-revision:
 	scripts/run_checks.sh g8r3-signoff-run g8r3-scripts g8r3-readback
 
-# Each bench test of the port mends fails on the part's sources without the
-# mends, with the tests' patch alone applied
-mends-before: g10-tests-before g8-tests-before g8r3-tests-before
+# Each bench test of the port mends and of the tag deadline fails on the
+# part's sources without its mends, with the tests' patches alone applied
+mends-before: g10-tests-before g8-tests-before g8r3-tests-before g10-deadline-before g8-deadline-before g8r3-deadline-before
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
 SIGNOFF_FLAGS ?=

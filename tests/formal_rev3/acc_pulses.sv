@@ -4,9 +4,9 @@
 // the free clock with its enable register. An event comes from the receiver
 // only in a cycle after the acceptance window or its backlog tail was open,
 // and the sequencer waits on that backlog, as the receiver's
-// proof shows. fuse_ctrl's outputs and the tag table's group are left free,
-// which allows more than fuse_ctrl does. The bank slices are alike, so one
-// stands for all.
+// proof shows. fuse_ctrl's outputs, the tag table's group and the capture
+// numbers are left free, which allows more than fuse_ctrl and the receiver
+// do. The bank slices are alike, so one stands for all.
 module acc_pulses (
   input  logic        clk,
   input  logic        core_rst_n,
@@ -17,6 +17,9 @@ module acc_pulses (
   input  logic        window_backlog,
   input  logic [9:0]  event_code,
   input  logic [3:0]  event_tag,
+  input  logic [7:0]  event_capture,
+  input  logic [7:0]  capture_count,
+  input  logic [7:0]  oldest_capture,
   input  logic [3:0]  tag_group,
   input  logic        flag_overflow,
   input  logic        run,
@@ -73,6 +76,8 @@ module acc_pulses (
   logic                 fuse_start;
   logic [3:0]           tag_lookup;
   logic [3:0]           table_group;
+  logic [3:0]           reuse_tag;
+  logic [3:0]           reuse_group;
   logic [GROUPS*10-1:0] dither_offset;
   logic [9:0]           usable_limit;
   logic                 accept;
@@ -104,6 +109,8 @@ module acc_pulses (
     .window_backlog (window_backlog),
     .tag_lookup    (tag_lookup),
     .tag_group     (table_group),
+    .reuse_tag     (reuse_tag),
+    .reuse_group   (reuse_group),
     .dither_offset (dither_offset),
     .usable_limit  (usable_limit),
     .accept        (accept),
@@ -152,6 +159,13 @@ module acc_pulses (
     .event_valid      (event_valid),
     .event_code       (event_code),
     .event_tag        (event_tag),
+    .event_capture    (event_capture),
+    .capture_count    (capture_count),
+    .oldest_capture   (oldest_capture),
+    .accept           (accept),
+    .shot_start       (shot_start),
+    .reuse_tag        (reuse_tag),
+    .reuse_group      (reuse_group),
     .tag_lookup       (tag_lookup),
     .tag_group        (tag_group),
     .dither_offset    (dither_offset),

@@ -91,7 +91,8 @@ module rx_root (
   );
 
   // Core side registers of the receiver
-  localparam int WIDTH = 5 + 5 + 1 + 1 + 10 + 10 + 4 + 1 + 1 + 10 + 4 + 2 + 1 + 1 + 1 + 1 + 8 + 8 + 1 + 1 + 8 + 1;
+  localparam int WIDTH = 5 + 5 + 1 + 1 + 10 + 10 + 4 + 1 + 1 + 10 + 4 + 2 + 1 + 1 + 1 + 1 + 8 + 8 + 1 + 1 + 8 + 1 + 8 + 8 +
+                        8;
 
   hold_check #(
     .WIDTH (WIDTH)
@@ -103,7 +104,7 @@ module rx_root (
               u_ev_rx.hold_code1, u_ev_rx.hold_tag, event_valid, drop_idle, event_code, event_tag, u_ev_rx.lost_seen,
               fifo_overflow, u_ev_rx.accept_q, u_ev_rx.open_pending, u_ev_rx.close_pending, u_ev_rx.open_capture,
               u_ev_rx.close_capture, u_ev_rx.open_settled, u_ev_rx.close_settled, u_ev_rx.hold_capture,
-              u_ev_rx.hold_accept})
+              u_ev_rx.hold_accept, u_ev_rx.event_capture, u_ev_rx.resolved_late, u_ev_rx.oldest_capture})
   );
 
   // Pulses that the register file counts
