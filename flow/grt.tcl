@@ -72,6 +72,32 @@ dict for {span heights} $row_spans {
   }
   lappend row_areas [list $x0 $y0 $x1 $y1]
 }
+
+# Placement blockages hold no cell, so no pin access either
+proc cut_area {area hole} {
+  lassign $area x0 y0 x1 y1
+  lassign $hole hx0 hy0 hx1 hy1
+  if {$hx0 >= $x1 || $hx1 <= $x0 || $hy0 >= $y1 || $hy1 <= $y0} {
+    return [list $area]
+  }
+  set pieces {}
+  if {$hx0 > $x0} { lappend pieces [list $x0 $y0 $hx0 $y1] }
+  if {$hx1 < $x1} { lappend pieces [list $hx1 $y0 $x1 $y1] }
+  set mx0 [expr {max($x0, $hx0)}]
+  set mx1 [expr {min($x1, $hx1)}]
+  if {$hy0 > $y0} { lappend pieces [list $mx0 $y0 $mx1 $hy0] }
+  if {$hy1 < $y1} { lappend pieces [list $mx0 $hy1 $mx1 $y1] }
+  return $pieces
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  set hole [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set cut {}
+  foreach area $row_areas {
+    lappend cut {*}[cut_area $area $hole]
+  }
+  set row_areas $cut
+}
 foreach area $row_areas {
   set area_um [lmap value $area {expr {double($value) / $dbu}}]
   foreach {layer adjustment} $GRT_ROW_ADJUSTMENTS {

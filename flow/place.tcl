@@ -296,6 +296,28 @@ if {$always_on ne {}} {
   guide_region always_on [expr {$x0 * $dbu}] [expr {$y0 * $dbu}] [expr {$x1 * $dbu}] [expr {$y1 * $dbu}] $always_on
 }
 
+# The mouth of the channel above the fused buffers, at the buffers' east
+# edge, carries the buses between the south-east units and the peak engine.
+# Cells placed there take the Metal3 tracks that those buses need, so the
+# last stretch of the channel can be kept free of them, above the registers
+# held at the buffers' pins.
+if {$CHANNEL_MOUTH_KEEPOUT > 0} {
+  set mouth_left [expr {$buffer_right - round($CHANNEL_MOUTH_KEEPOUT * $dbu)}]
+  set mouth_right [expr {$buffer_right + $halo}]
+  set mouth_bottom $buffer_top
+  set mouth_top [expr {$buffer_top + round($BUFFER_CHANNEL * $dbu)}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isCore] || [$inst getPlacementStatus] ni {FIRM LOCKED}} continue
+    set box [$inst getBBox]
+    if {[$box xMax] <= $mouth_left || [$box xMin] >= $mouth_right} continue
+    if {[$box yMax] <= $mouth_bottom || [$box yMin] >= $mouth_top} continue
+    set mouth_bottom [expr {max($mouth_bottom, [$box yMax])}]
+  }
+  set mouth [list $mouth_left $mouth_bottom $mouth_right $mouth_top]
+  odb::dbBlockage_create $block {*}$mouth
+  puts [format "  keep-out     %7.1f %7.1f %7.1f %7.1f" {*}[lmap value $mouth {expr {double($value) / $dbu}}]]
+}
+
 # Timing-driven placement at the slow corner
 set placer_options [list -density $PLACE_DENSITY]
 if {$GPL_TIMING_DRIVEN} {

@@ -112,6 +112,10 @@ set PLACE_DENSITY 0.55
 set GPL_TIMING_DRIVEN 1
 set GPL_ROUTABILITY_DRIVEN 1
 
+# Width in um of the channel mouth above the fused buffers that is kept free
+# of cells, 0 for none
+set CHANNEL_MOUTH_KEEPOUT 0
+
 # Always-on group beside the clock's entry, in um, when set: the registers
 # and gates on the net of the clock port, other than those whose names match
 # the pattern

@@ -18,3 +18,10 @@ set SCAN_STITCH_APART {{ev_clk spi_sclk}}
 # capture numbers, global routing left one Metal3 track over after its
 # repairs, east of the spine above the fused buffers.
 set PLACE_DENSITY 0.52
+
+# The channel mouth at fused buffer 1's east edge kept free of cells. With
+# the kept groups of reused tags in acc_front the mouth's column left 5
+# tracks over on Metal3 and Metal5. Keep-outs of 40 and 60 um left one track
+# over at the keep-out's west edge or in the sort network, a fresh draw of
+# the placement each; 50 um routes clean.
+set CHANNEL_MOUTH_KEEPOUT 50

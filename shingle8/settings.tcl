@@ -34,3 +34,16 @@ set SCAN_STITCH_APART {{ev_clk spi_sclk}}
 # 1, whose column at the buffer's east edge overflowed on Metal3 by up to 3
 # tracks a gcell with 10% of Metal5 held back and a density of 0.55.
 set PLACE_DENSITY 0.51
+
+# The channel mouth at fused buffer 1's east edge kept free of cells. With
+# the kept groups of reused tags in acc_front, cells there left global
+# routing 37 tracks over on Metal3 in the mouth's column; 40 um moved one
+# track over to the keep-out's west edge, and 60 um routes clean.
+set CHANNEL_MOUTH_KEEPOUT 60
+
+# The layout is also the speed grade's silicon at 8.0 ns, 0.695 ns short of
+# the 8.695 ns that its constraints give. The repairs after the clock tree,
+# after global routing and in the ECO aim at that much slack and a little
+# more, since a margin of 0 left 17 endpoints failing at 8.0 ns.
+set SETUP_SLACK_MARGIN 0.75
+set ECO_SETUP_MARGIN 0.75
