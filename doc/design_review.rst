@@ -413,7 +413,9 @@ revision's first full pass (runs 29 and 30).
 
 Four faults were found at the ports of the released parts, with input that
 the interface specification allows (run record Port mends). Each part that
-had one was laid out again with its mend.
+had one was laid out again with its mend. The mend of P1 missed three cases,
+listed as P5 (run record Kept groups by capture number), and every part was
+laid out once more with the mend of those.
 
 .. list-table::
    :header-rows: 1
@@ -449,3 +451,9 @@ had one was laid out again with its mend.
      - ``make cs-race`` times hold through the clears at every corner, on every part's final layout; the crossing entry is narrowed to the frame reset's release.
      - ``make cs-race`` in each part's own checks; ``make cs-race-case``, where it must fail
      - closed: met on every layout, least +0.572 ns at fast on the revision (run 31)
+   * - P5
+     - P1's mend misses three legal cases: at ten groups the capture numbers reach ``acc_front`` cut to 6 bits, so ordinary full-rate traffic takes the wrong group after a wrap of 64; on a bus slower than about 1.8 MHz at SHOT_PERIOD 64 the next shot replaces the single kept group before the event arrives; at eight groups no group is kept, and across a pixel boundary shot k + 16 belongs to another group than shot k.
+     - serious
+     - Every part keeps each tag's previous group with an 8-bit capture limit, drops it once the receiver's oldest number is past the limit, and stages a rewrite while the kept group is still needed (``eco/tag_history.patch``, ``shingle8_rev3/tag_history.patch``, with ``eco/tag_reuse.patch`` now on the eight-group parts too).
+     - bench ``+test=capture_wrap``, ``+test=slow_bus_deadline`` and ``+test=pixel_deadline``, in ``+test=port_faults``; ``make mends-before``, where they must fail
+     - closed: fail without the mend where the part has the case, pass with it (run 33)

@@ -1132,9 +1132,8 @@ and the chip-select race at edges 32 and 8 timed and met. Their pads, ports,
 clocks, modes, budgets, register map and dies are those of the parts they
 replace, so a module built for one takes its successor unchanged. The fuse
 pass waits for transfers that were captured inside the window and still
-queue after it closes, so with the bus faster than half of clk a pass can
-start up to about 40 core cycles later than the 8 cycles after acceptance
-that the specification gives for an empty FIFO.
+queue after it closes, so a pass can start later than the 8 cycles after
+acceptance, by up to one ev_clk period and about 40 core cycles.
 
 .. list-table::
    :header-rows: 1

@@ -145,8 +145,9 @@ An event is accumulated if the ev_clk edge that captures it comes while the
 pixel's acceptance window is open. The window opens as shot_start of the pixel's
 first shot rises at the pad and closes DRAIN core cycles after shot_start of its
 last shot rises. The chip takes the
-first event of a transfer about 43 to 52 ns after the ev_clk edge that captures
-it when the FIFO is empty, and up to 2 core cycles later for each transfer queued ahead
+first event of a transfer one ev_clk period and about 26 to 35 ns after the
+ev_clk edge that captures it (43 to 52 ns at 57.5 MHz) when the FIFO is empty,
+and up to 2 core cycles later for each transfer queued ahead
 of it, but the window is applied by the capture, whatever the FIFO's fill. A
 transfer that reaches the pads within 16 core cycles of either end of the window
 may fall on either side. The fuse pass waits until the transfers captured inside
@@ -159,8 +160,8 @@ and counted in DROP_NEG.
 The FIFO holds 16 transfers. A transfer that arrives while it is full is lost,
 counted in FIFO_OVF, and sets bit 0 of the current pixel's status. Every lost
 transfer is counted, including losses on consecutive ev_clk edges, as long as
-ev_clk is slower than clk. ev_clk may run faster than half of clk, and transfers
-that then arrive at a full FIFO are lost and counted. While the
+ev_clk is slower than clk. ev_clk may run faster than half of clk, up to three
+times clk, and transfers that then arrive at a full FIFO are lost and counted. While the
 ev_clk domain is in reset (``rst_n`` low, the soft reset, or BIST) the FIFO is
 empty and transfers are ignored and not counted. Once STATUS.DP_IN_RESET reads 0,
 every transfer is taken.

@@ -53,8 +53,9 @@ start. A pixel runs as follows:
 3. Acceptance then ends. Once the receiver holds no transfer captured before
    that, 8 cycles later the fuse pass starts. The last accepted event needs 6 of
    them to pass the receiver's output register, the three stages of
-   ``acc_front`` and the read, capture and write of its bank. With the FIFO
-   empty at the end of acceptance the pass starts 8 cycles after it.
+   ``acc_front`` and the read, capture and write of its bank. The pass starts
+   8 cycles after acceptance ends only if every transfer captured before that
+   has already left the receiver.
 4. The end of the pass ends the pixel. The pixel number advances, and the next
    pixel may start in the following cycle.
 
@@ -80,14 +81,29 @@ shot_start register itself, so the count always equals the number of pulses that
 the sensor has seen. A table entry is written before any event of its shot can
 reach the realign stage, and it is rewritten 16 shots later.
 
-Events of the shot before may then still wait in the FIFO, so ``acc_front``
-keeps the entry's previous group. It takes it in the first cycle of the pulse,
-with the receiver's capture count a core cycle after shot_start rises as its
-limit, and an event of that tag whose capture number is not after the limit
-takes the previous group. The limit is dropped once 128 more transfers have
-been captured. At GROUPS = 8 shot k + 16 is in shot k's group, so the entry is
-rewritten with the value it holds, and the eight-group parts keep no previous
-group.
+Events of the shot 16 before can still be on their way by then: a transfer
+waits one ev_clk period before it is written into the FIFO, and then for the
+transfers queued ahead of it. So ``acc_front`` keeps, for each tag, the group
+that its entry held before the last rewrite, with a capture limit, and an
+event whose capture number is not after its tag's limit takes the kept group.
+The group is staged in the first cycle of the pulse, and the staged limit
+follows the receiver's crossed capture count until the cycle after the entry
+is rewritten, which puts it a core cycle after shot_start rises. The receiver
+reports the oldest capture number that it has not yet passed on, and a kept
+group is dropped as soon as that number is past its limit. So a limit is
+only compared with numbers a few transfers away, far less than half the
+count's range. Every kept group is also dropped when acceptance starts.
+
+A staged group replaces the tag's kept group once the kept one is no longer
+needed. A kept group can still be needed then only on a bus slower than about
+16 shot periods, where a transfer captured before the tag's previous rewrite
+and one captured since can both be on their way, for a few core cycles after
+the ev_clk edge that stores the first. If nothing was captured since the kept
+limit, the staged group covers no transfer and is dropped. An event captured
+before the reusing shot rises thus takes its own shot's group at any bus rate,
+at any FIFO fill and across pixel boundaries, where shot k + 16 can belong to
+another group than shot k at every GROUPS (at GROUPS = 8 whenever a pixel
+boundary lies between them and SHOTS is not a multiple of 8).
 
 The shot count and the table are reset by rst_n alone, and the two output
 registers by the output clock domain reset (see Resets). A soft reset cannot put
@@ -106,7 +122,7 @@ transfers with Gray-coded pointers and two-flop synchronizers. A transfer whose
 two codes are both the no-hit code 1023 carries no event and is not written. On
 the core side the receiver unpacks every transfer into its events, code 0 first,
 and skips a no-hit code. The first event of a transfer leaves the receiver at the
-fourth core clock edge after the FIFO write, about 43 to 52 ns after capture. The
+fourth core clock edge after the FIFO write. The
 receiver delivers an event every core cycle, with no gaps, as long as the FIFO is
 not empty. A transfer queued behind others leaves up to 2 core cycles later for
 each, so the acceptance window is applied by capture, not by when an event
@@ -119,7 +135,8 @@ as the edge's limit, so the limit lies within two core cycles of the pads' time
 of that edge. A word whose number is not after the limit of a pending start is
 dropped, and one whose number is not after the limit of a pending end is
 accepted. An edge stays pending until every transfer captured before it has
-left the FIFO and the unpack stage, at most about 40 core cycles, and while an
+left the FIFO and the unpack stage, at most one ev_clk period and about 40
+core cycles, and while an
 end is pending the sequencer holds the fuse pass back. Half the count's range
 covers that with ev_clk up to three times as fast as clk. Events dropped this
 way are counted in DROP_IDLE.
