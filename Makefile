@@ -65,7 +65,7 @@ ci-grade:
 # for most of its time. At most three go at once, since four side by side
 # outgrew the machine's 47 GB, in three lanes: the ten-group part's, the
 # eight-group part's and then its speed grade's, and the revision's.
-RELEASE_DIGEST_CHECKS := release13-rebuilt release23-rebuilt release24-rebuilt release25-rebuilt
+RELEASE_DIGEST_CHECKS := release14-rebuilt release26-rebuilt release27-rebuilt release28-rebuilt
 
 signoff: export SYNTH_THREADS = 8
 signoff:

@@ -89,13 +89,14 @@ g10-readback:
 
 .PHONY: g10-handoff g10-readback
 
-# Release 1.3 as rebuilt here against its digests
-RELEASE13_DIGESTS := eco/release-1.3.sha256
+# Release 1.4 as rebuilt here against its digests. Release 1.3's digests
+# hold at commit 20ab6c9.
+RELEASE14_DIGESTS := eco/release-1.4.sha256
 
-release13-rebuilt:
-	$(call release_rebuilt,$(RELEASE13_DIGESTS),1.3)
+release14-rebuilt:
+	$(call release_rebuilt,$(RELEASE14_DIGESTS),1.4)
 
-.PHONY: release13-rebuilt
+.PHONY: release14-rebuilt
 
 # Checks of every landing: synthesis through global placement, whose stages
 # stop at an untimed port or endpoint, a constraint that matches nothing, an

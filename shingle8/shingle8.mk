@@ -194,11 +194,12 @@ g8-cs-race:
 
 .PHONY: g8-cs-race
 
-# Release 2.3, the layout with the port mends, as rebuilt here against its
-# digests. Release 2.0's digests hold at commit 4b61f86.
-RELEASE23_DIGESTS := eco/release-2.3.sha256
+# Release 2.6, the layout with the kept groups of reused tags, as rebuilt
+# here against its digests. Release 2.0's digests hold at commit 4b61f86 and
+# release 2.3's at commit 20ab6c9.
+RELEASE26_DIGESTS := eco/release-2.6.sha256
 
-release23-rebuilt:
-	$(call release_rebuilt,$(RELEASE23_DIGESTS),2.3)
+release26-rebuilt:
+	$(call release_rebuilt,$(RELEASE26_DIGESTS),2.6)
 
-.PHONY: release23-rebuilt
+.PHONY: release26-rebuilt

@@ -279,10 +279,11 @@ g125-port-faults: g125-src
 
 .PHONY: g125-port-faults
 
-# Release 2.4, the grade on release 2.3's layout, against its digests
-RELEASE24_DIGESTS := eco/release-2.4.sha256
+# Release 2.7, the grade on release 2.6's layout, against its digests.
+# Release 2.4's digests hold at commit 20ab6c9.
+RELEASE27_DIGESTS := eco/release-2.7.sha256
 
-release24-rebuilt:
-	$(call release_rebuilt,$(RELEASE24_DIGESTS),2.4)
+release27-rebuilt:
+	$(call release_rebuilt,$(RELEASE27_DIGESTS),2.7)
 
-.PHONY: release24-rebuilt
+.PHONY: release27-rebuilt

@@ -219,11 +219,12 @@ g8r3-cs-race:
 
 .PHONY: g8r3-cs-race
 
-# Release 2.5, the revision with the window by capture, against its digests.
-# Release 2.2's digests hold at commit 4b61f86.
-RELEASE25_DIGESTS := eco/release-2.5.sha256
+# Release 2.8, the revision with the kept groups of reused tags, against its
+# digests. Release 2.2's digests hold at commit 4b61f86 and release 2.5's at
+# commit 20ab6c9.
+RELEASE28_DIGESTS := eco/release-2.8.sha256
 
-release25-rebuilt:
-	$(call release_rebuilt,$(RELEASE25_DIGESTS),2.5)
+release28-rebuilt:
+	$(call release_rebuilt,$(RELEASE28_DIGESTS),2.8)
 
-.PHONY: release25-rebuilt
+.PHONY: release28-rebuilt
