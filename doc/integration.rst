@@ -1124,11 +1124,15 @@ estimates wherever they are quoted:
 The releases with the port mends
 ================================
 
-Releases 1.3, 2.3, 2.4 and 2.5 carry the mends of four faults at the ports
+Releases 1.4, 2.6, 2.7 and 2.8 carry the mends of four faults at the ports
 (run record Port mends): the acceptance window applied by the capture of
 each transfer, whatever the FIFO holds, the group of an event taken by its
-own shot at ten groups, the four BIST flags of STATUS changing in one cycle,
-and the chip-select race at edges 32 and 8 timed and met. Their pads, ports,
+own shot, the four BIST flags of STATUS changing in one cycle, and the
+chip-select race at edges 32 and 8 timed and met. The group of an event's
+own shot holds at every part, bus rate and FIFO fill and across pixel
+boundaries (run record Kept groups by capture number). Releases 1.3, 2.3,
+2.4 and 2.5 had the first mend of the group, which missed three of those
+cases, and were replaced before their closing pass. Their pads, ports,
 clocks, modes, budgets, register map and dies are those of the parts they
 replace, so a module built for one takes its successor unchanged. The fuse
 pass waits for transfers that were captured inside the window and still
@@ -1144,24 +1148,24 @@ acceptance, by up to one ev_clk period and about 40 core cycles.
      - replaces
    * - shots over ten groups
      - ``shingle10``, the ten-group chip laid out anew
-     - 1.3
+     - 1.4
      - 1.2
    * - shots over eight groups, bus up to 57.5 MHz
      - ``shingle8``
-     - 2.3
+     - 2.6
      - 2.0
    * - shots over eight groups, bus up to 62.5 MHz at 125 MHz
-     - ``shingle8_125``, 2.3's silicon
-     - 2.4
+     - ``shingle8_125``, 2.6's silicon
+     - 2.7
      - 2.1
    * - eight groups where idle power matters
      - ``shingle8_rev3``
-     - 2.5
+     - 2.8
      - 2.2
 
 INFO reads as on the parts they replace (0x020A, 0x0208 and 0x0308), so the
 part marking alone tells a mended part from the release before it. The
-hand-off views are in ``build/g10/handoff/`` for 1.3 and in the folders of
+hand-off views are in ``build/g10/handoff/`` for 1.4 and in the folders of
 the eight-group parts as before.
 
 Open items
