@@ -21,7 +21,7 @@
    input  logic                 shot_start,
    input  logic [3:0]           reuse_tag,
    input  logic [3:0]           reuse_group,
-@@ -48,54 +49,111 @@
+@@ -48,54 +49,121 @@
      end
    end
  
@@ -55,16 +55,19 @@
 +  //
 +  // A shot's previous group is staged first, and the staged limit follows
 +  // the receiver's count until the cycle after the table entry is rewritten.
-+  // The staged group replaces the kept one as soon as that is no longer
-+  // needed. A kept entry can still be needed there only on a bus slower than
-+  // about 16 shot periods. If the oldest number has then reached the staged
-+  // limit, nothing was captured since the kept limit, so the staged group
-+  // covers no transfer and is dropped.
++  // The staged group replaces the kept one once that is no longer needed,
++  // through a commit register, so that the entries' clock gates take their
++  // enable from a register. A kept entry can still be needed then only on a
++  // bus slower than about 16 shot periods. If the oldest number has then
++  // reached the staged limit, nothing was captured since the kept limit, so
++  // the staged group covers no transfer and is dropped. The next shot would
++  // drop a staged group still waiting, which the receiver's bounds exclude.
 +  logic        start_seen;
 +  logic        shot_rise;
 +  logic        accept_seen;
 +  logic        window_start;
 +  logic        stage_valid;
++  logic        stage_commit;
 +  logic [1:0]  stage_track;
 +  logic [3:0]  stage_tag;
 +  logic [3:0]  stage_group;
@@ -78,7 +81,7 @@
 +
 +  assign shot_rise = shot_start & ~start_seen;
 +  assign window_start = accept & ~accept_seen;
-+  assign stage_ready = stage_valid & (stage_track == 2'd0);
++  assign stage_ready = stage_valid & ~stage_commit & (stage_track == 2'd0);
 +  assign stage_empty = kept_needed[stage_tag] & not_after(stage_limit, oldest_capture);
  
    always_ff @(posedge clk or negedge rst_n) begin
@@ -91,6 +94,7 @@
 -      reuse_limit <= 8'd0;
 +      accept_seen <= 1'b0;
 +      stage_valid <= 1'b0;
++      stage_commit <= 1'b0;
 +      stage_track <= 2'd0;
 +      stage_tag <= 4'd0;
 +      stage_group <= 4'd0;
@@ -109,6 +113,7 @@
 -      end else if (reuse_distance[7]) begin
 -        reuse_valid <= 1'b0;
 +      accept_seen <= accept;
++      stage_commit <= 1'b0;
 +      if (shot_rise) begin
 +        stage_valid <= 1'b1;
 +        stage_track <= 2'd2;
@@ -118,8 +123,10 @@
 +      end else if (stage_track != 2'd0) begin
 +        stage_track <= stage_track - 2'd1;
 +        stage_limit <= capture_count;
-+      end else if (stage_ready & (~kept_needed[stage_tag] | stage_empty)) begin
++      end else if (stage_commit | (stage_ready & stage_empty)) begin
 +        stage_valid <= 1'b0;
++      end else if (stage_ready & ~kept_needed[stage_tag]) begin
++        stage_commit <= 1'b1;
        end
      end
    end
@@ -129,27 +136,30 @@
 -    distance = limit - number;
 -    return ~distance[7];
 -  endfunction
-+  // Kept entries. A staged group that still waits when the next shot starts
-+  // is written over the kept one.
++  // Kept entries
 +  for (genvar t = 0; t < 16; t++) begin : g_kept
 +    logic       write;
 +    logic       valid;
 +    logic [3:0] group;
 +    logic [7:0] limit;
 +
-+    assign write = stage_ready & (stage_tag == 4'(t)) & (~kept_needed[t] | (shot_rise & ~stage_empty));
++    assign write = stage_commit & (stage_tag == 4'(t));
 +
 +    always_ff @(posedge clk or negedge rst_n) begin
 +      if (!rst_n) begin
 +        valid <= 1'b0;
++      end else begin
++        valid <= write | (kept_needed[t] & ~window_start);
++      end
++    end
++
++    always_ff @(posedge clk or negedge rst_n) begin
++      if (!rst_n) begin
 +        group <= 4'd0;
 +        limit <= 8'd0;
 +      end else if (write) begin
-+        valid <= 1'b1;
 +        group <= stage_group;
 +        limit <= stage_limit;
-+      end else if (window_start | (valid & ~kept_needed[t])) begin
-+        valid <= 1'b0;
 +      end
 +    end
 +
@@ -169,7 +179,7 @@
  
    // Group lookup. The tag table sits in the sequencer, away from the spine,
    // so the group is registered before the offset is applied.
-@@ -114,7 +172,7 @@
+@@ -114,7 +182,7 @@
        group_valid_q <= input_valid_q;
        if (input_valid_q) begin
          group_code_q <= input_code_q;
