@@ -301,9 +301,15 @@ if {$always_on ne {}} {
 # Cells placed there take the Metal3 tracks that those buses need, so the
 # last stretch of the channel can be kept free of them, above the registers
 # held at the buffers' pins.
+# Its sides lie on the site grid, so that filler closes the rows beside it.
 if {$CHANNEL_MOUTH_KEEPOUT > 0} {
+  set first_row [lindex [$block getRows] 0]
+  set grid_origin [[$first_row getBBox] xMin]
+  set grid [[$first_row getSite] getWidth]
   set mouth_left [expr {$buffer_right - round($CHANNEL_MOUTH_KEEPOUT * $dbu)}]
+  set mouth_left [expr {$grid_origin + (($mouth_left - $grid_origin) / $grid) * $grid}]
   set mouth_right [expr {$buffer_right + $halo}]
+  set mouth_right [expr {$grid_origin + (($mouth_right - $grid_origin + $grid - 1) / $grid) * $grid}]
   set mouth_bottom $buffer_top
   set mouth_top [expr {$buffer_top + round($BUFFER_CHANNEL * $dbu)}]
   foreach inst [$block getInsts] {

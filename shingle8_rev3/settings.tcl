@@ -9,3 +9,10 @@ set ALWAYS_ON_REGION {1272 2184 1452 2294}
 # group. Their outputs root the reset trees of the whole core, and from the
 # north edge those trees filled the channel above the fused buffers.
 set ALWAYS_ON_EXCLUDE {^u_core/(out_|u_out_|u_core_rst/|u_dp_rst/)}
+
+# The revision is sold at 115 MHz alone and routes without a keep-out, so
+# the eight-group part's keep-out and its repair margins for the grade are
+# left out, since upsized cells cost power against the revision's goal.
+set CHANNEL_MOUTH_KEEPOUT 0
+set SETUP_SLACK_MARGIN 0.0
+set ECO_SETUP_MARGIN 0.0
