@@ -1,5 +1,5 @@
 # Release 2.7, the speed grade shingle8_125 on release 2.6's silicon: netlist, DEF and GDS content,
 # built under build/g8 (GDS digest without its header dates)
-428e890463275e74b7077a4aa0423e0781026238d4303793ba25581c6ebe8aaf  build/g8/synth/shingle.v
-403508dc035db6c7a4c160385f14ea747fbaf694f16c1e2374de48ea38f939e4  build/g8/pnr/final.def
-07922be204af92bda3a158bf40a1b71ac0ce56f3bcb24ec1493e19fff1b8802a  build/g8/pnr/shingle.gds
+d4584b65d4075e258a81c79fde1bf06356b90c2ea16d3d413fd8bdd7a812ec16  build/g8/synth/shingle.v
+49d76878af824ff2f7b71c8714a5182c8b8119a9f149e54254c439f17138f975  build/g8/pnr/final.def
+843416e8989f7153a8c38fc43bc897fd7ca59f03b54483576b16e638b14d5b6a  build/g8/pnr/shingle.gds

@@ -1,5 +1,5 @@
 # Release 2.8, the low-power revision shingle8_rev3 with the kept groups of reused tags: netlist, DEF and GDS content,
 # built under build/g8r3 (GDS digest without its header dates)
-07d94b89664ec25148df924c54b60a018479d3da02243429af2cca9fbe2bdf6e  build/g8r3/synth/shingle.v
-cb27912ba5e1eff75efec8b774230d7117891d9dad048a4763f5a09d8ac04828  build/g8r3/pnr/final.def
-0e3589136e37840b4ac979ad9217e7d16ff682ffe3c8639c27f3197a83c09d89  build/g8r3/pnr/shingle.gds
+7c5b971ac97d218b4fe5d0f2050ae927b7fd2957ec73f28b66182443aa9c5434  build/g8r3/synth/shingle.v
+547bcc52fde3d5031a15702bb1e7e0e782bdbef678dc413727b29e134c366921  build/g8r3/pnr/final.def
+356136a8a33ac82a4bb5196b063e4e8e9a83e049098c6b34b33d062c6e2af6f6  build/g8r3/pnr/shingle.gds
