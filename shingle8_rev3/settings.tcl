@@ -10,9 +10,9 @@ set ALWAYS_ON_REGION {1272 2184 1452 2294}
 # north edge those trees filled the channel above the fused buffers.
 set ALWAYS_ON_EXCLUDE {^u_core/(out_|u_out_|u_core_rst/|u_dp_rst/)}
 
-# The revision is sold at 115 MHz alone and routes without a keep-out, so
-# the eight-group part's keep-out and its repair margins for the grade are
-# left out, since upsized cells cost power against the revision's goal.
-set CHANNEL_MOUTH_KEEPOUT 0
+# The revision is sold at 115 MHz alone, so the eight-group part's repair
+# margins for the grade are left out, since upsized cells cost power against
+# the revision's goal. Its keep-out stays: without it global routing left
+# one track over in the mouth's column.
 set SETUP_SLACK_MARGIN 0.0
 set ECO_SETUP_MARGIN 0.0
