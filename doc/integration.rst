@@ -1191,12 +1191,14 @@ b3a8968 and by its release run on that build (run 27).
 Release 2.2, the low-power revision ``shingle8_rev3``, passed its first
 full sign-off with the kit's extra rules counted (run 30), whose figures
 the section The low-power revision gives, and had no closing pass. Releases
-1.3, 2.3, 2.4 and 2.5, with the port mends, passed their first full
-sign-off with the kit's extra rules counted and every own check (run 32);
-their clean-checkout ``make signoff`` and release runs have not yet run.
-Against 2.0 to 2.2, the mended parts' workload power is 102.3 mW on 2.3,
-111.1 mW on 2.4 and 101.1 mW on 2.5, idle is 14.2% of full load on 2.3 and
-1.106 mW (5.21%) on 2.5, and 2.4's setup slack at 125 MHz is +0.108 ns.
+1.3, 2.3, 2.4 and 2.5 passed their first full sign-off (run 32) and were
+replaced by 1.4, 2.6, 2.7 and 2.8 before their closing pass. Releases 1.4,
+2.6 and 2.7 passed their sign-off on the working build with the kit's extra
+rules counted and every own check (run 34); their clean-checkout
+``make signoff`` and release runs have not yet run. Release 2.8 is not
+signed off: on its second layout the sign-off read 102.60 mW of workload
+power against its goal of 101.7 mW (run 33), and its third layout, whose
+kept entries sit behind one clock gate, has not been through sign-off.
 
 These items are known and stay open:
 

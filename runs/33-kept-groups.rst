@@ -51,7 +51,9 @@ limit is only compared with numbers a few transfers away. A rewrite is
 staged while the tag's kept group is still needed, which a transfer captured
 before the tag's previous rewrite causes only on a bus slower than about 16
 shot periods, and is dropped when nothing was captured since the kept limit.
-The wires are 8 bits. The revision's gate proof harness lists the receiver's
+A rewrite that may go ahead sets a commit register, and the entry takes
+its write enable from that register, so each entry sits behind a clock gate
+(see Second layout). The wires are 8 bits. The revision's gate proof harness lists the receiver's
 three new registers and connects the new ports; ``make g8r3-gate-proofs``
 gave all 15 outcomes as expected.
 
@@ -102,8 +104,8 @@ With the mend all three and the whole ``port_faults`` run pass on every
 part, and ``shingle10``'s sign-off function groups (lock, design, bench,
 coverage, mutants) passed with the same three known survivors.
 
-Layouts
--------
+First layout
+------------
 
 Synthesis gave 22,133 cells with 4,513 registers at ten groups (run 31:
 20,746 and 4,286), 17,955 with 4,086 at eight (16,389 and 3,825) and 18,060
@@ -153,7 +155,7 @@ history word). Its repairs after the clock tree, after global routing and in
 the ECO now aim at 0.75 ns, and ``make g125-flow-timing`` reads +0.336 ns at
 8.0 ns.
 
-.. list-table:: the flow's final timing (ns)
+.. list-table:: the flow's final timing of the first layout (ns)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -178,10 +180,62 @@ the ECO now aim at 0.75 ns, and ``make g125-flow-timing`` reads +0.336 ns at
      - +5.466
      - +0.081
 
-The layouts are releases 1.4, 2.6, 2.7 (the grade on 2.6's layout) and 2.8,
-held to ``eco/release-1.4.sha256`` to ``eco/release-2.8.sha256``. A second
-``make g8-handoff`` after a change to the placement script that left its
-commands as they were gave the same netlist and DEF.
+A second ``make g8-handoff`` after a change to the placement script that
+left its commands as they were gave the same netlist and DEF.
 
-Not run here: the sign-off of the new layouts, which is the closing pass of
-run 34.
+Second layout
+-------------
+
+``make signoff`` on a clean clone of commit 5a09570 stopped short. The
+ten-group part gave SIGNOFF PASS, but the revision failed its power goal
+with 102.57 mW against 101.7, and the fill coverage check failed on the two
+parts with a keep-out. In the power report's instances, ``acc_front`` drew
+1.21 mW where run 32's layout drew 0.07 mW. Synthesis had left about 200 of
+its new register bits without a clock gate, since their enable came late
+through the capture number comparators. The revision had also taken
+``shingle8``'s keep-out and its 0.75 ns repair margins through its settings,
+which read ``shingle8``'s first. Beside the keep-out's sides, which lay
+between sites, rows kept slivers of 0.16 and 0.40 um without filler. The
+clean clone's run was stopped there and the three parts were laid out again:
+
+- the commit of a staged group is registered, and the entries' enables come
+  from it; ``acc_front`` is about 1,140 cells with 41 clock gates (about
+  1,600 with 9 before), and synthesis reports 8 bits with a late enable at
+  ten groups where it reported 200;
+- the keep-out's sides lie on the site grid, and ``make fill-coverage``
+  passes on both layouts;
+- the revision runs without the keep-out and with no repair margin.
+
+Synthesis gave 21,679 cells with 4,514 registers at ten groups, 17,509 with
+4,087 at eight and 17,567 with 4,086 on the revision. All three routed with
+no overflow at the settings above.
+
+.. list-table:: the flow's final timing of the second layout (ns)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - part
+     - setup, slow
+     - hold, slow
+     - setup, fast
+     - hold, fast
+   * - shingle10
+     - +0.385
+     - +0.261
+     - +5.198
+     - +0.089
+   * - shingle8
+     - +0.971
+     - +0.189
+     - +5.518
+     - +0.062
+   * - shingle8_rev3
+     - +0.848
+     - +0.096
+     - +5.432
+     - +0.058
+
+``make g125-flow-timing`` reads +0.297 ns of setup at 8.0 ns on the eight-group
+layout. These layouts are releases 1.4, 2.6, 2.7 (the grade on 2.6's
+layout) and 2.8, held to ``eco/release-1.4.sha256`` to
+``eco/release-2.8.sha256``. Their sign-off is run 34.

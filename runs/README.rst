@@ -14,7 +14,9 @@ closing pass of release 2.0 (run 24) compared every configuration's rows of
 the time, and all held; the release run of 2.1 (run 26) compared
 ``shingle8_125``'s, and the closing pass of release 2.1 (run 27) compared
 all five configurations' rows. ``shingle8_rev3``'s rows come from its first
-full pass (run 30).
+full pass (run 30). The rows of ``shingle10``, ``shingle8`` and
+``shingle8_125`` were last written by the sign-off of the kept groups (run
+34), and ``shingle8_rev3``'s by run 32.
 Setup and hold are the worst slack at the slow and fast corners in func
 mode unless the record says otherwise.
 
@@ -318,3 +320,21 @@ mode unless the record says otherwise.
      - 0 edges
      - 0 counted, extra rules too
      - 57% of its core
+   * - 33 kept groups by capture number
+     - 455c375
+     - the tag deadline's three missed cases mended and tested on every part, a keep-out at the channel mouth, each part laid out twice
+     - +0.385 to +0.971 (flow)
+     - 0
+     - +0.058 to +0.089 (flow)
+     - 0 edges
+     - not run
+     - not read
+   * - 34 sign-off of the kept groups
+     - 455c375
+     - shingle10, shingle8 and shingle8_125 signed off with the extra rules counted and their figures recorded, own checks, views read back, package check; shingle8_rev3 not signed off (power over its goal on its second layout)
+     - +0.479 / +0.963 / +0.289
+     - 0
+     - +0.087 / +0.071 / +0.071
+     - 0 edges
+     - 0 counted, extra rules too
+     - 57.9% / 58.4% of its core

@@ -54,53 +54,53 @@ shingle10,bench_event_rate_meps,115.002
 shingle10,bench_fuse_cycles,519
 shingle10,bench_power_window_end_ns,136611
 shingle10,bench_power_window_start_ns,132108
-shingle10,cell_area_um2,538483
+shingle10,cell_area_um2,565372
 shingle10,core_area_um2,3.85255e+06
 shingle10,die_area_um2,7.7745e+06
-shingle10,excepted_endpoints,27236
+shingle10,excepted_endpoints,28624
 shingle10,exceptions,17
-shingle10,hold_slack_ns,0.072897
+shingle10,hold_slack_ns,0.087176
 shingle10,max_delays_ns,8.695
 shingle10,period_ns,8.695
-shingle10,power_mw,123.365
-shingle10,setup_slack_ns,0.530233
-shingle10,synth_cells,20714
-shingle10,timed_endpoints,78753
-shingle10,wire_length_um,2.53108e+06
+shingle10,power_mw,123.535
+shingle10,setup_slack_ns,0.479296
+shingle10,synth_cells,21647
+shingle10,timed_endpoints,82615
+shingle10,wire_length_um,2.61491e+06
 shingle8,bench_event_rate_meps,115.002
 shingle8,bench_fuse_cycles,519
 shingle8,bench_power_window_end_ns,136376
 shingle8,bench_power_window_start_ns,131873
-shingle8,cell_area_um2,459573
+shingle8,cell_area_um2,495046
 shingle8,core_area_um2,3.18264e+06
 shingle8,die_area_um2,7.4857e+06
-shingle8,excepted_endpoints,24574
+shingle8,excepted_endpoints,26142
 shingle8,exceptions,17
-shingle8,hold_slack_ns,0.040824
+shingle8,hold_slack_ns,0.070518
 shingle8,max_delays_ns,8.695
 shingle8,period_ns,8.695
-shingle8,power_mw,102.256
-shingle8,setup_slack_ns,0.782202
-shingle8,synth_cells,16359
-shingle8,timed_endpoints,69821
-shingle8,wire_length_um,2.25809e+06
+shingle8,power_mw,103.137
+shingle8,setup_slack_ns,0.962722
+shingle8,synth_cells,17479
+shingle8,timed_endpoints,74229
+shingle8,wire_length_um,2.41143e+06
 shingle8_125,bench_event_rate_meps,125
 shingle8_125,bench_fuse_cycles,519
 shingle8_125,bench_power_window_end_ns,126644
 shingle8_125,bench_power_window_start_ns,122500
-shingle8_125,cell_area_um2,459573
+shingle8_125,cell_area_um2,495046
 shingle8_125,core_area_um2,3.18264e+06
 shingle8_125,die_area_um2,7.4857e+06
-shingle8_125,excepted_endpoints,24574
+shingle8_125,excepted_endpoints,26142
 shingle8_125,exceptions,17
-shingle8_125,hold_slack_ns,0.040824
+shingle8_125,hold_slack_ns,0.070518
 shingle8_125,max_delays_ns,8
 shingle8_125,period_ns,8
-shingle8_125,power_mw,111.105
-shingle8_125,setup_slack_ns,0.108202
-shingle8_125,synth_cells,16359
-shingle8_125,timed_endpoints,69821
-shingle8_125,wire_length_um,2.25809e+06
+shingle8_125,power_mw,112.06
+shingle8_125,setup_slack_ns,0.288723
+shingle8_125,synth_cells,17479
+shingle8_125,timed_endpoints,74229
+shingle8_125,wire_length_um,2.41143e+06
 shingle8_rev3,bench_event_rate_meps,115.002
 shingle8_rev3,bench_fuse_cycles,519
 shingle8_rev3,bench_power_window_end_ns,136394

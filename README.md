@@ -15,70 +15,81 @@ SG13G2, at 115 MHz at the slow corner (1.08 V, 125 C).
 
 The parts on offer are four, on three dies, all with the same 75 pads,
 ports, clocks, modes and register map, and all carrying the mends of four
-faults at the ports (run record Port mends, [run 31](runs/31-port-mends.rst)):
-- release 1.3, `shingle10` (left): the ten-group chip laid out anew from
+faults at the ports (run record Port mends, [run 31](runs/31-port-mends.rst))
+with the kept groups of reused tags (run record Kept groups by capture
+number, [run 33](runs/33-kept-groups.rst)):
+- release 1.4, `shingle10` (left): the ten-group chip laid out anew from
   synthesis on release 1.0's die of 2692 x 2888 um;
-- release 2.3, `shingle8` (middle): the chip at GROUPS = 8, eight banks and
+- release 2.6, `shingle8` (middle): the chip at GROUPS = 8, eight banks and
   the two fused buffers, on its die of 2592 x 2888 um;
-- release 2.4, `shingle8_125`: 2.3's silicon signed off for a 125 MHz core
+- release 2.7, `shingle8_125`: 2.6's silicon signed off for a 125 MHz core
   clock and an event bus of up to 62.5 MHz;
-- release 2.5, `shingle8_rev3` (right): the eight-group die with the clock
+- release 2.8, `shingle8_rev3` (right): the eight-group die with the clock
   gating reworked for idle power, INFO 0x0308.
 
-Take 1.3 for a module that spreads its shots over ten groups, 2.3 for eight
-groups on a bus of up to 57.5 MHz, 2.4 for a bus of up to 62.5 MHz, and 2.5
+Take 1.4 for a module that spreads its shots over ten groups, 2.6 for eight
+groups on a bus of up to 57.5 MHz, 2.7 for a bus of up to 62.5 MHz, and 2.8
 where idle power matters (integration notes, The releases with the port
 mends). Releases 1.0 to 2.2 came before the mends; their figures are in their
-run records and in this README at commit 4b61f86.
+run records and in this README at commit 4b61f86. Releases 1.3, 2.3, 2.4 and
+2.5 had the first mend of the tag reuse fault, which missed three legal
+cases, and were replaced before their closing pass; their figures are in
+run 32 and in this README at commit 20ab6c9.
 
 ## Targets and results
 
 The mends: the acceptance window is applied by the ev_clk edge that captured
 each transfer, whatever the FIFO holds, with the fuse pass waiting for the
 transfers captured inside it (`eco/window_by_capture.patch`,
-`shingle8_rev3/window_by_capture.patch`); at ten groups an event takes the
-group of its own shot when the shot 16 later rewrites its tag entry while it
-waits (`eco/tag_reuse.patch`); STATUS takes its four BIST flags from one
+`shingle8_rev3/window_by_capture.patch`); an event takes the group of its own
+shot when the shot 16 later rewrites its tag entry while it waits, on every
+part, at any bus rate and FIFO fill and across pixel boundaries, since
+`acc_front` keeps each tag's previous group with an 8-bit capture limit
+(`eco/tag_reuse.patch` with `eco/tag_history.patch`, and the revision's
+`shingle8_rev3/tag_history.patch`); STATUS takes its four BIST flags from one
 stage (`eco/bist_flags.patch`, not needed on the revision); and the race of
 spi_cs_n's clear with edges 32 and 8 is timed through the clear arcs on every
 layout by `make cs-race`, since sign-off's timing does not follow them. The
-bench tests of the mends (`eco/port_tests.patch`) fail on each part's sources
-without its mends (`make mends-before`) and pass with them. Each part was laid
-out once more from synthesis. `signoff run signoff/NAME.toml --record` on the
-working build gave SIGNOFF PASS for `shingle10`, `shingle8`, `shingle8_125`
-and `shingle8_rev3`, each with the kit's 863 extra DRC rules counted and no
-marker, and every own check of each part passed (run 32, on commit 12544a8,
-whose layouts equal `eco/release-1.3.sha256` to `eco/release-2.5.sha256`,
-[run 32](runs/32-port-mends-first-pass.rst)). The
-table gives run 32's figures. The clean-checkout `make signoff` of the four
-configurations and the release runs are still to run.
+bench tests of the mends (`eco/port_tests.patch`, `eco/deadline_tests.patch`)
+fail on each part's sources without its mends where the part has the fault
+(`make mends-before`) and pass with them. Each part was laid out again from
+synthesis (run 33). `signoff run signoff/NAME.toml --record` on the
+working build gave SIGNOFF PASS for `shingle10`, `shingle8` and
+`shingle8_125`, each with the kit's 863 extra DRC rules counted and no
+marker, and every own check of each passed (run 34, on commit 3885750, whose
+layouts equal `eco/release-1.4.sha256` to `eco/release-2.8.sha256`,
+[run 34](runs/34-kept-groups-sign-off.rst)). `shingle8_rev3` (2.8) is not
+signed off: on its second layout sign-off read 102.60 mW of workload power
+against its goal of 101.7 mW, and its third layout has not been through
+sign-off. The table gives run 34's figures, and for 2.8 those of its own
+checks and bench that ran.
 
-| target | limit | release 1.3 (shingle10) | release 2.3 (shingle8) | release 2.4 (shingle8_125) | release 2.5 (shingle8_rev3) | run |
+| target | limit | release 1.4 (shingle10) | release 2.6 (shingle8) | release 2.7 (shingle8_125) | release 2.8 (shingle8_rev3) | run |
 |---|---|---|---|---|---|---|
-| event rate over the accumulation window | at least 115 M events/s | 115.002 | 115.002 | 125.000 at a 62.5 MHz bus, its own limit of 125 | 115.002 | bench `+test=workload` |
-| fuse pass | at most 522 cycles | 519 | 519 | 519 | 519 | bench `+test=workload` |
-| port faults: tag reuse, BIST flags, window backlog | pass, and fail without the mends | pass; all three fail without | pass; BIST flags and backlog fail without | pass (`make g125-port-faults`) | pass; backlog fails without | bench `+test=port_faults`, `make mends-before` |
-| chip-select race through the frame clears, hold at fast | met | +0.656 ns | +0.657 ns | +0.657 ns | +0.572 ns | `make cs-race` |
-| RANK at the median or below | every write | 15 reads back 4 | 15 reads back 3 | 15 reads back 3 | 15 reads back 3 | bench `+test=rank_limit` |
-| setup, every mode, slow, typical and fast corners, 5% OCV | met | +0.530 ns (func, slow) | +0.782 ns (func, slow) | +0.108 ns (func, slow) at 8.0 ns | +0.966 ns (func, slow) | sign-off slack |
-| hold, every mode and corner | met | +0.073 ns (fast) | +0.041 ns (fast) | +0.041 ns (fast) | +0.048 ns (fast) | sign-off slack |
-| scan_en against the 25 MHz test clock, input 0 to 18 ns | met | hold +1.012 ns (slow), +0.382 ns (fast) | hold +1.432 ns (slow), +0.527 ns (fast) | 2.3's wires | hold +1.293 ns (slow), +0.497 ns (fast) | sign-off mode `scan_enable`, `make scan-enable-tree` |
-| static IR drop at the workload power, VDD and VSS | at most 1.6% | 1.08%, 0.98% at 123.4 mW | 1.01%, 0.87% at 102.3 mW | 1.09%, 0.94% at 111.1 mW | 1.00%, 0.87% at 101.1 mW, its goal of 101.7 | sign-off ir |
-| idle standard-cell power against full load | at most 15% | 11.3% (2.918 of 25.813 mW) | 14.2% (3.124 of 22.077 mW) | 14.1% at 8.0 ns (3.389 of 23.990 mW) | 5.21% (1.106 of 21.231 mW), its own limits of 8.0% and 1.69 mW | `make power-idle` |
-| flops behind clock gates | at least 95% | 96.1% | 95.6% | 2.3's | 97.7% | `make gate-share` |
-| root clock gate enables | at least 10% of the period in hand | 74.1% (func) | 72.4% (func) | 70.3% (func, 5.623 ns of 8.0) | 63.9% (func, `u_seq_cg`) | `make clock-gates` |
-| spare-cell group from every flop | at most 150 um | 127.6 um | 127.7 um | 2.3's | 126.6 um | `make spare-distance` |
-| eight scan chains balanced | within 5% | 535 to 536 flops | 478 to 479 flops | 2.3's | 478 flops each | `make check_scan` |
-| scan shift, BIST on every macro, no unknown after reset, final netlist | passes | passes; fail map names the injected faults | passes | passes at 8.0 ns | passes | `make scan-shift`, `make bist-netlist`, `make reset-x` |
-| antenna, LVS, DRC with pads, seal ring and fill, kit's extra rules | clean | clean; 863 extra rules, no marker | the same | the same | the same | sign-off antenna, lvs, drc |
-| global routing | no overflow | 0, density 0.52 | 0, density 0.51 and Metal5 5% held back ([run 31](runs/31-port-mends.rst)) | 2.3's layout | 0 | `make g10-route` and the like |
-| cells after synthesis | at most twice the plan | 20,714 (of 40,000) | 16,359 (of 34,000) | 2.3's netlist | 16,400 (of 34,000) | sign-off size |
-| die area | the locked limit | 2692 x 2888 um | 2592 x 2888 um | 2.3's die | 2592 x 2888 um | sign-off goals |
-| RTL against the final netlist | every register | 4,276 of 4,276 | 3,817 of 3,817 | 3,817 of 3,817 | 3,816 of 3,816 | sign-off rtl |
-| coverage, lines and branches | at least 90% | 99.5%, 99.2% | 99.4%, 99.2% | 99.4%, 99.2% | 99.4%, 98.8% | sign-off coverage |
-| mutants caught, all and control | 85%, 70% | 90%, 95% | 90%, 95% | 90%, 95% | 90%, 90% | sign-off mutants |
-| hand-off views read back, LEF against GDS | within 20 ps, agree | passes | passes | passes | passes | `make g10-readback` and the like |
-| one pad order on every die | same pads, sides and order | agrees | agrees | 2.3's die | agrees | `make package-check-final` |
+| event rate over the accumulation window | at least 115 M events/s | 115.002 | 115.002 | 125.000 at a 62.5 MHz bus, its own limit of 125 | 115.002 (bench on the RTL) | bench `+test=workload` |
+| fuse pass | at most 522 cycles | 519 | 519 | 519 | 519 (bench on the RTL) | bench `+test=workload` |
+| port faults and tag deadline: tag reuse, BIST flags, window backlog, capture wrap, slow bus, pixel boundary | pass, and fail without the mends where the part has the fault | pass; tag reuse, BIST flags, backlog, capture wrap and slow bus fail without | pass; BIST flags, backlog and pixel boundary fail without | pass (`make g125-port-faults`) | pass; backlog and pixel boundary fail without | bench `+test=port_faults`, `make mends-before` |
+| chip-select race through the frame clears, hold at fast | met | +0.844 ns | +0.680 ns | +0.680 ns | not run | `make cs-race` |
+| RANK at the median or below | every write | 15 reads back 4 | 15 reads back 3 | 15 reads back 3 | 15 reads back 3 (bench on the RTL) | bench `+test=rank_limit` |
+| setup, every mode, slow, typical and fast corners, 5% OCV | met | +0.479 ns (func, slow) | +0.963 ns (func, slow) | +0.289 ns (func, slow) at 8.0 ns | not signed off; flow +0.891 ns (slow) | sign-off slack |
+| hold, every mode and corner | met | +0.087 ns (fast) | +0.071 ns (fast) | +0.071 ns (fast) | not signed off; flow +0.035 ns (fast) | sign-off slack |
+| scan_en against the 25 MHz test clock, input 0 to 18 ns | met | hold +0.944 ns (slow), +0.638 ns (fast) | hold +0.857 ns (slow), +0.569 ns (fast) | 2.6's wires | not run | sign-off mode `scan_enable`, `make scan-enable-tree` |
+| static IR drop at the workload power, VDD and VSS | at most 1.6% | 1.07%, 0.95% at 123.5 mW | 0.99%, 0.87% at 103.1 mW | 1.08%, 0.94% at 112.1 mW | not signed off | sign-off ir |
+| idle standard-cell power against full load | at most 15% | 11.5% (2.996 of 26.121 mW) | 13.6% (3.156 of 23.142 mW) | 13.6% at 8.0 ns (3.424 of 25.148 mW) | 5.10% (1.144 of 22.421 mW), its own limits of 8.0% and 1.69 mW | `make power-idle` |
+| flops behind clock gates | at least 95% | 96.1% | 95.7% | 2.6's | not run | `make gate-share` |
+| root clock gate enables | at least 10% of the period in hand | 68.5% (func) | 72.6% (func) | 70.5% (func, 5.639 ns of 8.0) | not run | `make clock-gates` |
+| spare-cell group from every flop | at most 150 um | 127.0 um | 127.7 um | 2.6's | not run | `make spare-distance` |
+| eight scan chains balanced | within 5% | 564 to 565 flops | 510 to 511 flops | 2.6's | not run | `make check_scan` |
+| scan shift, BIST on every macro, no unknown after reset, final netlist | passes | passes; fail map names the injected faults | passes | passes at 8.0 ns | not run | `make scan-shift`, `make bist-netlist`, `make reset-x` |
+| antenna, LVS, DRC with pads, seal ring and fill, kit's extra rules | clean | clean; 863 extra rules, no marker | clean; 863 extra rules, no marker | the same | not signed off | sign-off antenna, lvs, drc |
+| global routing | no overflow | 0, density 0.52, 50 um keep-out ([run 33](runs/33-kept-groups.rst)) | 0, density 0.51, Metal5 5% held back, 60 um keep-out ([run 33](runs/33-kept-groups.rst)) | 2.6's layout | 0, 60 um keep-out | `make g10-route` and the like |
+| cells after synthesis | at most twice the plan | 21,647 (of 40,000) | 17,479 (of 34,000) | 2.6's netlist | 17,604 (of 34,000) | sign-off size |
+| die area | the locked limit | 2692 x 2888 um | 2592 x 2888 um | 2.6's die | 2592 x 2888 um | sign-off goals |
+| RTL against the final netlist | every register | 4,504 of 4,504 | 4,079 of 4,079 | 4,079 of 4,079 | not signed off | sign-off rtl |
+| coverage, lines and branches | at least 90% | 99.5%, 99.2% | 99.5%, 99.2% | 99.5%, 99.2% | not signed off | sign-off coverage |
+| mutants caught, all and control | 85%, 70% | 87%, 95% (a new control survivor, see open items) | 90%, 95% | 90%, 95% | not signed off | sign-off mutants |
+| hand-off views read back, LEF against GDS | within 20 ps, agree | passes | passes | passes (after `make g125-handoff`, run 34) | not run | `make g10-readback` and the like |
+| one pad order on every die | same pads, sides and order | agrees | agrees | 2.6's die | not run | `make package-check-final` |
 
 ## Releases
 
@@ -90,9 +101,11 @@ configurations and the release runs are still to run.
 | 2.0 | 821088a | 38bdce4 | [21](runs/21-shingle8-synthesis-floorplan.rst) to [24](runs/24-release-2.0-closing.rst) | the derivative `shingle8` at GROUPS = 8 |
 | 2.1 | b3a8968 | 1327312 | [25](runs/25-shingle8-125-timing.rst) to [27](runs/27-release-2.1-closing.rst) | the speed grade `shingle8_125` on 2.0's silicon |
 | 2.2 | 784ca4e | 4b61f86 | [28](runs/28-shingle8-rev3-idle-by-unit.rst) to [30](runs/30-shingle8-rev3-first-pass.rst) | the low-power revision `shingle8_rev3`; first full pass and release run on the working build, no clean-checkout closing pass |
+| 1.3, 2.3, 2.4, 2.5 | 12544a8 | 20ab6c9 | [31](runs/31-port-mends.rst), [32](runs/32-port-mends-first-pass.rst) | the four parts with the port mends; first full pass on the working build, replaced by 1.4 to 2.8 before their closing pass, since the first mend of the tag reuse fault missed three cases |
+| 1.4, 2.6, 2.7 | 3885750 | RECORDS_COMMIT | [33](runs/33-kept-groups.rst), [34](runs/34-kept-groups-sign-off.rst) | the ten-group part, the eight-group part and its grade with the kept groups of reused tags; sign-off of the working build, no clean-checkout closing pass or release run |
+| 2.8 | 3885750 | RECORDS_COMMIT | [33](runs/33-kept-groups.rst) | the revision with the kept groups; not signed off, its workload power over the goal on its second layout |
 
-Releases 1.3, 2.3, 2.4 and 2.5 get their rows once their closing pass has
-run. Releases 1.0 to 2.2 are built and held to their digests by the make
+Releases 1.0 to 2.2 are built and held to their digests by the make
 targets of commit 4b61f86 (`make signoff` there, with `eco/eco1.mk`,
 `eco/eco2.mk`, `flow/eco1.tcl`, `flow/eco2.tcl` and `scripts/gds_refill.py`,
 which stay in the tree outside the build and CI). The current parts are
@@ -100,9 +113,12 @@ built by `make g10-handoff`, `make g8-handoff`, `make g125-handoff` and
 `make g8r3-handoff` into `build/g10/`, `build/g8/`, `build/g8_125/` and
 `build/g8r3/`, each with its hand-off views (GDS, LEF, Liberty at three
 corners with out_clk, netlist, SPEF for each corner, five SDCs) in
-`handoff/`, and `make release13-rebuilt` to `make release25-rebuilt` hold
-them to their digests. The hand-off reports are the sign-off excerpts in
-`runs/signoff/` (run 32's `32-*.txt`). INFO reads as on the releases before
+`handoff/`, and `make release14-rebuilt` to `make release28-rebuilt` hold
+them to their digests. Releases 1.3 to 2.5 are held to theirs by
+`make release13-rebuilt` to `make release25-rebuilt` at commit 20ab6c9,
+whose patch lists lack the kept groups; their digests stay in `eco/`. The
+hand-off reports are the sign-off excerpts in `runs/signoff/` (run 34's
+`34-*.txt`). INFO reads as on the releases before
 the mends (0x020A, 0x0208, 0x0308), so software cannot tell a mended part
 from its predecessor; the part marking does.
 
@@ -116,24 +132,37 @@ placement, clock trees, spares, routing, filler, GDS and hand-off views, the
 project's own checks and the integration notes; releases 1.0 to 2.1 by their
 closing passes; release 2.2's first full pass. The port mends: the four
 faults mended at their causes in every part that had them, with tests that
-fail without the mends (run 31), each part laid out once more, and the first
-full sign-off of all four configurations with every own check (run 32).
+fail without the mends (run 31), and the group of an event's own shot kept
+on every part in the cases that the first mend missed, with their tests
+(run 33); each part laid out again, and the sign-off of `shingle10`,
+`shingle8` and `shingle8_125` with every own check on the working build
+(run 34).
 
 Open and known:
 - The closing `make signoff` of the four configurations on a clean checkout
   of the design commit, started at the beginning of a session, and the
-  release runs on that build; then the Releases rows of 1.3 to 2.5. Release
-  2.2's closing pass never ran: its successor 2.5 takes the closing pass.
-- Release 2.4's setup slack at 125 MHz is +0.108 ns (2.1: +0.349 ns), and
-  2.3's idle share is 14.2% against the 15% limit (2.0: 13.4%); both are met.
-  The revision's idle power rose from 0.871 to 1.106 mW with the capture
-  counts' synchronizers on the free clock (run 32).
-- The previous group of a reused tag is kept until the next shot's pulse, so
-  with SHOT_PERIOD near 64 and a bus slower than about 2 MHz a queued event
-  of the shot before may lose it; the capture numbers cover ev_clk up to
-  three times as fast as clk, and the revision's receiver proof assumes
+  release runs on that build. A clean-checkout run of an earlier layout of
+  these releases was stopped once it had found the revision over its power
+  goal (run 33); releases 2.2 to 2.5 never had a closing pass.
+- Release 2.8's workload power goal of 101.7 mW. Its second layout read
+  102.60 mW, with the clock tree 1.15 mW and `acc_front` 0.25 mW above run
+  32's layout. The third layout puts the kept entries behind one clock gate;
+  `make power-idle` reads 22.421 mW of standard-cell full load on it against
+  22.859 mW on the first layout, which sign-off read at 102.57 mW, so it
+  likely still misses the goal by about 0.4 mW. Its sign-off, and more power
+  work where that fails, are open (run 33).
+- A control mutant survives on `shingle10`: `acc_front`'s `start_seen`
+  stuck at 0, which stages the reused group in both cycles of the pulse and
+  moves the capture limit a core cycle later. No bench test captures a
+  transfer in that cycle; a better test is open (run 34).
+- The capture numbers cover ev_clk up to three times as fast as clk, as the
+  interface specification states, and the revision's receiver proof assumes
   ev_clk no faster than clk (run 31).
-- Release 2.4's bench already has twelve runs, the most a bench may have,
+- A staged group still waiting for its tag's kept group when the next shot
+  starts would be dropped; the receiver's bounds leave a kept group needed
+  for a few core cycles after an ev_clk edge, far less than a shot period
+  (run 33), and no test reaches that case.
+- Release 2.7's bench already has twelve runs, the most a bench may have,
   so its sign-off runs the port faults' tests as an extra bench for coverage
   and mutants only, and `make g125-port-faults` checks their verdict.
 - The chip-select race is timed by the project's own check on the flow's
@@ -157,11 +186,12 @@ Open and known:
 
 ## Building and testing
 
-The test command is `make ci` (run by `.ci/run`, about 30 minutes: 28 min 35 s
-on a clean clone of commit 12544a8 in an empty environment). In three
-lanes it runs the ten-group part's sign-off function checks (lock, design,
-bench, coverage and mutants), the port faults' tests on each part without its
-mends (`make mends-before`), the unit benches, release 1.1's register file
+The test command is `make ci` (run by `.ci/run`, about 30 minutes alone: 28
+min 35 s on a clean clone of commit 12544a8 in an empty environment, and 70
+minutes on a clean clone of commit 5a09570 beside a `make signoff`). In
+three lanes it runs the ten-group part's sign-off function checks (lock,
+design, bench, coverage and mutants), the tests of the port faults and the
+tag deadline on each part without its mends (`make mends-before`), the unit benches, release 1.1's register file
 bench on its RTL, its flow through global placement with its constraint,
 macro and supply checks, the equivalence check of the placed netlist, the
 early sign-off run, the plan check and the chain check; the same function,
@@ -180,8 +210,8 @@ the four configurations in three lanes, at most three runs at once for the
 machine's memory: `shingle10`; `shingle8` and then `shingle8_125`; and
 `shingle8_rev3`. Each lane then runs its part's own checks and the read-back
 of its views, and the eight-group lane the package check on the routed
-layouts. In run 32 the runs took 68 minutes (`shingle10`, 6 threads), 84
-(`shingle8`, 4), 59 (`shingle8_rev3`, 6) and 43 (`shingle8_125`, 6). `make
+layouts. In run 34 the runs took 74 minutes (`shingle10`, 6 threads), 83 (`shingle8`, 6) and 58 (`shingle8_125`, 6). Three runs side by side with
+`shingle8` at 6 threads ran the machine out of memory (run 34). `make
 g10-signoff-run`, `make g8-signoff-run`, `make g125-signoff-run` and `make
 g8r3-signoff-run` run one part's sign-off on a built layout, and `make
 g10-scripts` and the like its own checks; `SIGNOFF_FLAGS=--record` renews
